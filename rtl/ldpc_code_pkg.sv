@@ -7,8 +7,8 @@ package ldpc_code_pkg;
   localparam int ROWS = 5;
   localparam int SLOTS = 3;
   localparam int WEIGHT = 4;
-  localparam int LANES = 5;
-  localparam int GROUPS = 6;
+  localparam int LANES = 6;
+  localparam int GROUPS = 5;
 
   // INFORMATION CIRCULANTS, [column][rotator]
   localparam int INFO_OFFSET [INFO_COLUMNS][WEIGHT] = '{
