@@ -1,0 +1,152 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+
+include tools/tools.mk
+
+BUILD := build
+
+.PHONY: all
+all: ldpc_tile-place
+
+# PLATFORM
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# Flops and clock cells come from the first flavour, logic from all of them.
+VT_FLAVOURS := RVT LVT
+vt_tag = $(patsubst %VT,%,$(1))
+
+# $(1): SS, TT or FF
+corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(VT_FLAVOURS))_$(1)_nldm_220123.lib \
+	$(foreach vt,$(VT_FLAVOURS), \
+	  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# Barred everywhere: thin cells that crowd M1 pins, flops without a scan twin, scan flops and clock gates
+# (the flow adds scan flops itself, and the clock gates stand in the RTL).
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* ICG*
+
+CORNERS := SS TT FF
+
+# LEVELS
+# Each level names its RTL, constraints, folder of level-specific scripts under flow/, extra inputs of its
+# layout stages (views of hardened blocks: LEF to <level>_LEFS, Liberty to <level>_LIBS_<corner>) and its
+# layout stages, each of which is saved as <stage>.odb and <stage>.def in build/<level>/.
+LEVELS := ldpc_tile
+
+ldpc_tile_DIR := tile
+ldpc_tile_RTL := rtl/ldpc_code_pkg.sv rtl/ldpc_clock_gate.sv $(sort $(wildcard rtl/ldpc_tile*.sv))
+ldpc_tile_SDC := constraints/ldpc_tile.sdc
+ldpc_tile_STAGES := 2_1_floorplan 2_2_scan_swap 3_1_global_place 3_2_scan_stitch 3_place
+ldpc_tile_VIEW_SOURCE := 3_place
+
+# Further levels add themselves to LEVELS in a make include of their own.
+include $(sort $(wildcard mk/*.mk))
+
+# GENERIC STAGES
+# A stage script is flow/<dir>/<name>.tcl where the level has one, else flow/<name>.tcl.
+stage_name = $(shell echo '$(1)' | sed 's/^[0-9_]*//')
+stage_script = $(firstword $(wildcard flow/$($(1)_DIR)/$(2).tcl) flow/$(2).tcl)
+previous = $(word $(call index_of,$(2),$($(1)_STAGES)),1_synth $($(1)_STAGES))
+index_of = $(shell n=0; for word in $(2); do n=$$((n + 1)); if [ "$$word" = "$(1)" ]; then echo $$n; fi; done)
+FLOW_COMMON := flow/common.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+HASH_TEXT_COMMON := $(TOOL_VERSIONS) | $(SYNTH_RUN) | $(PNR_RUN) | $(THREADS) | $(VT_FLAVOURS) | $(DONT_USE)
+
+# $(1): level
+define level_rules
+$(1)_OUT := $(BUILD)/$(1)
+$(1)_SETTINGS := $$(wildcard flow/$$($(1)_DIR)/settings.tcl)
+$(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_OUT) FLOW_DIR=flow/$$($(1)_DIR) \
+	FLOW_SETTINGS='$$($(1)_SETTINGS)' FLOW_SDC='$$($(1)_SDC)' FLOW_PLATFORM=$(PLATFORM_DIR) \
+	FLOW_TECH_LEF=$(TECH_LEF) FLOW_LEFS='$(CELL_LEFS) $$($(1)_LEFS)' FLOW_DONT_USE='$(DONT_USE)' \
+	FLOW_LIBS_SS='$$(call corner_libs,SS) $$($(1)_LIBS_SS)' \
+	FLOW_LIBS_TT='$$(call corner_libs,TT) $$($(1)_LIBS_TT)' \
+	FLOW_LIBS_FF='$$(call corner_libs,FF) $$($(1)_LIBS_FF)' \
+	FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR)
+
+.PHONY: $(1)-synth $(1)-views $(1)-images $(1)-clean
+$(1)-synth: $$($(1)_OUT)/1_synth.v
+
+$$($(1)_OUT)/hash/1_synth.sha: FORCE $$($(1)_INPUTS)
+	@HASH_TEXT='$(HASH_TEXT_COMMON)' flow/hash.sh $$@ $$($(1)_RTL) $$($(1)_SDC) $(SYNTH_SCRIPT) $$($(1)_INPUTS)
+
+$$($(1)_OUT)/1_synth.v: $$($(1)_OUT)/hash/1_synth.sha
+	@mkdir -p $$($(1)_OUT)/logs $$($(1)_OUT)/reports
+	@echo "== $(1) synthesis"
+	@start=$$$$EPOCHREALTIME; \
+	$$($(1)_ENV) FLOW_RTL='$$($(1)_RTL)' FLOW_TOP=$(1) FLOW_OUTPUT=1_synth $(SYNTH_RUN) 2>&1 | tee $$($(1)_OUT)/logs/1_synth.log; \
+	awk -v start=$$$$start -v end=$$$$EPOCHREALTIME 'BEGIN { printf "%.1f\n", end - start }' > $$($(1)_OUT)/logs/1_synth.seconds
+
+$(1)-views: $$(foreach corner,$(CORNERS),$$($(1)_OUT)/views/$(1)_$$(corner).lib) $$($(1)_OUT)/views/$(1).lef
+
+$$($(1)_OUT)/hash/views.sha: FORCE $$($(1)_OUT)/$$($(1)_VIEW_SOURCE).odb
+	@HASH_TEXT='$(HASH_TEXT_COMMON)' flow/hash.sh $$@ $$($(1)_OUT)/$$($(1)_VIEW_SOURCE).odb $$($(1)_SDC) \
+	  $(FLOW_COMMON) $$($(1)_SETTINGS) $$(call stage_script,$(1),views)
+
+$$($(1)_OUT)/views/$(1).lef: $$($(1)_OUT)/hash/views.sha
+	@mkdir -p $$(@D) $$($(1)_OUT)/logs
+	@echo "== $(1) abstract"
+	@$$($(1)_ENV) FLOW_INPUT=$$($(1)_VIEW_SOURCE) FLOW_VIEW=lef FLOW_OUTPUT=$$@ \
+	  $(PNR_RUN) $$(call stage_script,$(1),views) 2>&1 | tee $$($(1)_OUT)/logs/views_lef.log
+
+$$($(1)_OUT)/views/$(1)_%.lib: $$($(1)_OUT)/hash/views.sha
+	@mkdir -p $$(@D) $$($(1)_OUT)/logs
+	@echo "== $(1) timing view $$*"
+	@$$($(1)_ENV) FLOW_INPUT=$$($(1)_VIEW_SOURCE) FLOW_VIEW=$$* FLOW_OUTPUT=$$@ \
+	  $(PNR_RUN) $$(call stage_script,$(1),views) 2>&1 | tee $$($(1)_OUT)/logs/views_$$*.log
+
+$(1)-images: $$($(1)_OUT)/hash/images.sha
+	@mkdir -p doc/images $$($(1)_OUT)/logs
+	@echo "== $(1) images"
+	@$$($(1)_ENV) FLOW_INPUT=$$($(1)_VIEW_SOURCE) $(VIEWER_RUN) flow/images.tcl 2>&1 | tee $$($(1)_OUT)/logs/images.log
+	@$(IMAGE_CONVERT) $$($(1)_OUT)/$$($(1)_VIEW_SOURCE).layout.png -resize 360x -colors 32 -strip \
+	  doc/images/$(1)_placed.png
+	@$(IMAGE_CONVERT) $$($(1)_OUT)/$$($(1)_VIEW_SOURCE).density.ppm -filter point -resize 360x -strip \
+	  doc/images/$(1)_density.png
+
+$$($(1)_OUT)/hash/images.sha: FORCE $$($(1)_OUT)/$$($(1)_VIEW_SOURCE).odb
+	@flow/hash.sh $$@ $$($(1)_OUT)/$$($(1)_VIEW_SOURCE).def flow/images.tcl
+
+$(1)-clean:
+	rm -rf $$($(1)_OUT)
+
+$$(foreach stage,$$($(1)_STAGES),$$(eval $$(call pnr_stage,$(1),$$(stage))))
+endef
+
+# $(1): level, $(2): stage (output name)
+define pnr_stage
+$(1)_$(2)_INPUT := $$(call previous,$(1),$(2))
+$(1)_$(2)_SCRIPT := $$(call stage_script,$(1),$$(call stage_name,$(2)))
+
+.PHONY: $(1)-$$(call stage_name,$(2))
+$(1)-$$(call stage_name,$(2)): $$($(1)_OUT)/$(2).odb
+
+$(1)_$(2)_SOURCE := $$($(1)_OUT)/$$($(1)_$(2)_INPUT)$$(if $$(filter 1_synth,$$($(1)_$(2)_INPUT)),.v,.odb)
+
+$$($(1)_OUT)/hash/$(2).sha: FORCE $$($(1)_$(2)_SOURCE) $$($(1)_INPUTS)
+	@HASH_TEXT='$(HASH_TEXT_COMMON)' flow/hash.sh $$@ $$($(1)_$(2)_SOURCE) \
+	  $$($(1)_$(2)_SCRIPT) $$($(1)_SDC) $(FLOW_COMMON) $$($(1)_SETTINGS) $$($(1)_INPUTS)
+
+$$($(1)_OUT)/$(2).odb: $$($(1)_OUT)/hash/$(2).sha
+	@mkdir -p $$($(1)_OUT)/logs $$($(1)_OUT)/reports
+	@echo "== $(1) $(2)"
+	@start=$$$$EPOCHREALTIME; \
+	$$($(1)_ENV) FLOW_INPUT=$$($(1)_$(2)_INPUT) FLOW_OUTPUT=$(2) \
+	  $(PNR_RUN) $$($(1)_$(2)_SCRIPT) 2>&1 | tee $$($(1)_OUT)/logs/$(2).log; \
+	awk -v start=$$$$start -v end=$$$$EPOCHREALTIME 'BEGIN { printf "%.1f\n", end - start }' > $$($(1)_OUT)/logs/$(2).seconds
+	@test -s $$($(1)_OUT)/$(2).def
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+.PHONY: FORCE
+FORCE:

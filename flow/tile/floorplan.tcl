@@ -1,0 +1,216 @@
+source [file join [file dirname [info script]] .. common.tcl]
+
+read_platform SS
+read_verilog [file join $flow_build 1_synth.v]
+link_design $flow_level
+read_constraints
+
+# OUTLINE
+# The first synthesis of the tile at P = 6 gave 3,760.4 um2 of cells with 4,177 flops. Scan flops add
+# 0.0729 um2 each (304.5 um2), and the clock tree and repair are taken to add 16% on top (the middle of
+# the 8 to 24% seen on this kit), so the routed tile holds about 4,715 um2 and needs 7,605 um2 of core
+# at 62%. The core is 1,142 sites by 463 rows (61.668 x 125.01 um, 7,709 um2), with 20 sites and
+# 5 rows of margin all round, which makes the die 63.828 x 127.71 um (1:2).
+initialize_floorplan -site asap7sc7p5t \
+    -die_area {0 0 63.828 127.71} \
+    -core_area {1.08 1.35 62.748 126.36}
+source [file join $flow_platform openRoad make_tracks.tcl]
+
+# TAPS
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# RESERVED M6 BANDS
+# A third of the M6 tracks, in bands spread evenly over the height, is kept free of the tile's wires
+# and power, so that the top can run its buses over the tile there.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+set m6 [$tech findLayer M6]
+set m6_pitch [$m6 getPitch]
+set m6_tracks [lsort -integer [[$block findTrackGrid $m6] getGridY]]
+set track_count [llength $m6_tracks]
+set band_tracks [expr {round($track_count * $reserved_band_share / $reserved_band_count)}]
+set gap_tracks [expr {($track_count - $reserved_band_count * $band_tracks) / double($reserved_band_count + 1)}]
+
+set bands {}
+for {set band 0} {$band < $reserved_band_count} {incr band} {
+    set first [expr {round($gap_tracks * ($band + 1) + $band_tracks * $band)}]
+    set last [expr {$first + $band_tracks - 1}]
+    set bottom [expr {[lindex $m6_tracks $first] - $m6_pitch / 2}]
+    set top [expr {[lindex $m6_tracks $last] + $m6_pitch / 2}]
+    odb::dbObstruction_create $block $m6 [$die xMin] $bottom [$die xMax] $top
+    lappend bands [list $bottom $top]
+    puts [format "reserved M6 band %d: y %.3f to %.3f um, %d tracks" $band \
+        [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}] $band_tracks]
+}
+puts [format "reserved M6 tracks: %d of %d" [expr {$reserved_band_count * $band_tracks}] $track_count]
+
+# POWER GRID
+# M1 and M2 follow the rails, M5 straps run the whole height and M6 straps stay between the bands.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name core -pins {M6}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+pdngen
+
+# PINS
+# Tracks of a layer that are free for pins: off its power straps and, on M6, outside the bands.
+proc free_tracks {block layer reserved} {
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set grid [$block findTrackGrid $layer]
+    set tracks [lsort -integer [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]]
+    set keepout [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+    set taken $reserved
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                lappend taken [expr {$horizontal ? [list [$box yMin] [$box yMax]] : [list [$box xMin] [$box xMax]]}]
+            }
+        }
+    }
+    set free {}
+    foreach track $tracks {
+        set clear 1
+        foreach span $taken {
+            lassign $span low high
+            if {$track + $keepout > $low && $track - $keepout < $high} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            lappend free $track
+        }
+    }
+    return $free
+}
+
+proc bit_index {name} {
+    regexp {\[(\d+)\]$} $name -> index
+    return $index
+}
+
+proc bus_by_bit {block bus lane_width} {
+    set bits {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[string match "$bus\\\[*\\\]" $name]} {
+            lappend bits [bit_index $name]
+        }
+    }
+    set ordered {}
+    foreach bit [lsort -integer $bits] {
+        set lane [expr {$bit / $lane_width}]
+        set offset [expr {$bit % $lane_width}]
+        lappend ordered [list $offset $lane "$bus\[$bit\]"]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {lindex $entry 2}]
+}
+
+proc place_side {names x free_tracks layer dbu length} {
+    set count [llength $names]
+    set slots [llength $free_tracks]
+    if {$count > $slots} {
+        error "$count pins for $slots free tracks"
+    }
+    set index 0
+    foreach name $names {
+        set y [lindex $free_tracks [expr {int(($index + 0.5) * $slots / $count)}]]
+        place_pin -pin_name $name -layer [$layer getName] -location [list $x [expr {double($y) / $dbu}]] \
+            -pin_size [list $length [expr {double([$layer getWidth]) / $dbu}]]
+        incr index
+    }
+}
+
+# Bit b of every lane (or parity column) sits together, bit 0 at the south, so that the bit-sliced
+# datapath lines up with its pins, and the control bits go in the middle of their edge. Pins are
+# 0.4 um long, so that a wire of the top can reach them from outside along their track.
+set pin_length 0.4
+set width [expr {double([$die dx]) / $dbu}]
+set side_layer [$tech findLayer $side_pin_layer]
+set side_tracks [free_tracks $block $side_layer $bands]
+puts "$side_pin_layer tracks free for pins on the west and east edges: [llength $side_tracks]"
+
+set west [bus_by_bit $block in_data $lane_width]
+set middle [expr {[llength $west] / 2}]
+set west [concat [lrange $west 0 [expr {$middle - 1}]] {in_valid in_start} [lrange $west $middle end]]
+place_side $west [expr {$pin_length / 2}] $side_tracks $side_layer $dbu $pin_length
+
+set east [bus_by_bit $block out_parity $lane_width]
+set middle [expr {[llength $east] / 2}]
+set east [concat [lrange $east 0 [expr {$middle - 1}]] {out_valid} [lrange $east $middle end]]
+place_side $east [expr {$width - $pin_length / 2}] $side_tracks $side_layer $dbu $pin_length
+
+# The clock enters at the middle of the south edge with reset and scan enable beside it. Scan input and
+# output of chain i lie under the i-th eighth of the width, where that chain is stitched. M6 runs east
+# to west, so these pins take the highest upright layer of the tile, each on the free track nearest
+# its place.
+set south_layer [$tech findLayer $south_pin_layer]
+set south_tracks [free_tracks $block $south_layer {}]
+set south_size [list [expr {double([$south_layer getWidth]) / $dbu}] $pin_length]
+
+proc place_south {name x tracks layer size dbu} {
+    upvar used used
+    set best ""
+    foreach track $tracks {
+        if {[info exists used($track)]} continue
+        if {$best eq "" || abs($track - $x * $dbu) < abs($best - $x * $dbu)} {
+            set best $track
+        }
+    }
+    set used($best) 1
+    place_pin -pin_name $name -layer [$layer getName] -location [list [expr {double($best) / $dbu}] [expr {[lindex $size 1] / 2}]] \
+        -pin_size $size
+}
+
+set centre [expr {$width / 2}]
+place_south clk $centre $south_tracks $south_layer $south_size $dbu
+place_south rst_n [expr {$centre - 2.0}] $south_tracks $south_layer $south_size $dbu
+place_south $scan_enable_port [expr {$centre + 2.0}] $south_tracks $south_layer $south_size $dbu
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set x [expr {($chain + 0.5) * $width / $scan_chain_count}]
+    place_south "$scan_in_port\[$chain\]" [expr {$x - 0.5}] $south_tracks $south_layer $south_size $dbu
+    place_south "$scan_out_port\[$chain\]" [expr {$x + 0.5}] $south_tracks $south_layer $south_size $dbu
+}
+
+# CHECKS
+# Nothing of the tile's own may lie in a reserved band: no M6 power and no pin.
+foreach span $bands {
+    lassign $span bottom top
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $m6} continue
+                if {[$box yMax] > $bottom && [$box yMin] < $top} {
+                    error "M6 power at y [expr {double([$box yMin]) / $dbu}] lies in a reserved band"
+                }
+            }
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[$box yMax] > $bottom && [$box yMin] < $top} {
+                    error "pin [$bterm getName] lies in a reserved band"
+                }
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+        error "port [$bterm getName] has no pin"
+    }
+}
+
+save_stage
