@@ -1,0 +1,188 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Its budgets were recomputed. Each finding below comes with the
+case that fails, and every adopted fix is part of *SC-LDPC encoder specification*.
+
+Bench runs are named by their plusargs (``+test=NAME``) and run on every landing. *Open* marks a
+flow or sign-off run that has not been made yet.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 28 26 24 8
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - status
+   * - R1
+     - serious
+     - A start arrives 1 or 2 cycles after a chain's last beat. It clears the slots at the tree
+       stage before the last block's coupled terms land, so those terms fall into blocks 0 and 1 of
+       the new chain and all its parity is wrong.
+     - The parity register carries a fold-valid bit, and a start in the tree stage clears it for a
+       block at E4 or E5. That block's own parity still leaves.
+     - tile back_to_back (next chain 0 to 3 cycles after the last beat), start_any, vectors and
+       random, against the model. Top random
+     - bench
+   * - R2
+     - serious
+     - With the input register gated on ``in_valid``, a gap of 1 or 2 cycles after a block's last
+       beat leaves a stale beat in the tree stage with the old slot pointer. A fold addressed by it
+       lands in the slot just cleared for block t+3 and misses the right one.
+     - The fold is addressed by the pointer carried with the parity, into slots s+1 and s+2 mod 3.
+     - tile gaps (1 to 4 cycles after each last beat, every position and length, random), vectors
+       with gaps, random
+     - bench
+   * - R3
+     - serious
+     - The top's tree ended at the tile clock muxes. Tile registers then lag the top's port flops by
+       the mux, the gate and the tile's own tree (roughly 175 to 355 ps), past the 120 ps skew
+       limit, and the 5,656 port paths need thousands of hold buffers.
+     - The top's tree is balanced to the tiles' registers, using the insertion delay from the
+       tile's timing view.
+     - flat-timing script (skew across the hierarchy at every corner, top-to-tile hold at FF), hold
+       buffer count of the top
+     - open
+   * - R4
+     - serious
+     - Each scan path ended on tile 7's lockup latch, which changes at the falling edge of phase 3.
+       ``scan_out`` then has about -200 ps of slack against its 50% budget in shift.
+     - A retiming flop on phase 3 beside each ``scan_out`` pin. Shift cycles start with phase 0 and
+       a path never wraps from phase 3 to phase 0.
+     - tile and top shift runs. Shift-mode timing at SS in sign-off, and the shift simulation
+       through every path on the final netlists
+     - bench, sign-off open
+   * - R5
+     - serious
+     - A tile's clock gate was closed while its reset was asserted, since the enable resets to 0.
+       From power-up, or after ``rst_n`` alone in mid-traffic, the tile saw no edge in reset, kept
+       random state, and ``lm_valid`` pulsed with garbage or stayed unknown.
+     - The gate is open while the tile's reset is asserted. The minimum ``rst_n`` length (8 clk
+       cycles) covers the synchroniser, the per-tile reset register, the gate latch and the tile.
+     - top reset_core (mid-traffic, at 8 cycles, from random and all-ones states) and resets_all,
+       tile reset. Four-state reset simulation
+     - bench, four-state open
+   * - R6
+     - serious
+     - With ``hresetn`` through a two-flop synchroniser, the slave stays in reset for two cycles
+       after AHB releases it. A write to ENABLE in the first cycle after reset ends OKAY and is
+       lost.
+     - ``hresetn`` is used directly as the synchronous reset of the hclk domain.
+     - top reset_ahb (a write and a read in the first cycle after ``hresetn``), registers
+     - bench
+   * - R7
+     - serious
+     - At the grid's sizing density (7.3 W/mm² at 1.25 x power, from about 45 mW a tile), a sparse
+       upper mesh drops 4 to 6%, against 3% in all and 2.0% for the top.
+     - M8 and M9 as near-solid interleaved straps, each bump fed over its pad, and the grid sized
+       before the placement settings are fixed (0.60% tile and 1.17% top by hand, planned).
+     - early grid-only IR run on the trial netlist. Sign-off power and IR for both workloads at
+       both levels
+     - open
+   * - R8
+     - serious
+     - A six-level log shifter per rotator across the bit-sliced height puts about 2,500 wires
+       across a horizontal cut, 83% of the tile's 3,013 M3 and M5 tracks before any other wiring,
+       and takes about 780 ps at SS against the 485 ps a stage has.
+     - Each rotator is a one-hot AND-OR selection of its few fixed shifts over its lane's vertical
+       bus, with selects decoded a cycle ahead, for about 1,000 wires and 330 ps (planned).
+     - placed congestion map and placed timing at SS of the tile
+     - open
+   * - R9
+     - serious
+     - An outline at 62% of the synthesized area (about 63 x 126 um for the planned 4,900 um²)
+       leaves no room for the 8 to 24% that scan, the tree and repair add. The routed tile would
+       sit at 67 to 77%.
+     - The outline is sized for the routed tile and fixed from the first placement, 61.992 x 123.93
+       um from the first synthesis.
+     - utilization check on the routed tile
+     - open
+   * - R10
+     - minor
+     - An 8-cycle drain leaves no spare cycle with both optional pipeline stages. One edge short,
+       ``out_valid`` stays high in the stopped tile, so ``lm_valid`` repeats and the counter runs
+       on.
+     - A 12-cycle drain: 2 input stages, 7 tile cycles, 1 to clear ``out_valid`` and 2 spare.
+     - top enable (the enable falls as a block's last beat is taken and in each of the next 8
+       cycles, no repeated ``lm_valid``, exact counts)
+     - bench
+   * - R11
+     - serious, not adopted
+     - The whole top shifts on phase 0 with tiles 0 and 4, about 20,600 flops against about 8,400
+       on each other phase, almost five tiles' worth of current at once.
+     - Not adopted. The specification fixes two tiles a phase, and with the top on phase 0 most
+       links between a tile and the top cross a phase step, as it describes. A floorplan row sees
+       at most one tile and about 2,800 strip flops switching together, and static IR is judged on
+       average power, which phasing does not change. It stays a known weakness.
+     - shift workload's power by phase, in the IR notes
+     - open
+
+Second reading
+==============
+
+A second reading of the plan found three more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 28 26 24 8
+
+   * - id
+     - severity
+     - failing case
+     - decision
+     - covered by
+     - status
+   * - S1
+     - serious
+     - Nothing governed the clocks between shift and capture. An integrator could leave the 1.475
+       GHz clock running and let ``scan_en`` fall in mid-shift, and the tiles would capture a
+       varying number of times.
+     - In test mode the tester supplies ``clk`` and ``hclk``, holds them low during shift, changes
+       ``scan_en`` only while every clock is low, and gives one launch and one capture pulse. Each
+       shift cycle starts with phase 0.
+     - *Encoder interface*, section Shift protocol. Shift simulation with a capture between loads,
+       planned with the scan stitching
+     - open
+   * - S2
+     - serious
+     - Counted from the ``clk`` pin, the 45% output budget of ``lm_parity`` leaves about 352 ps at
+       SS for clock latency, clock-to-Q and the output buffer, while the top's tree is balanced to
+       the tiles' registers, several hundred ps in.
+     - Port budgets count from the mean clock arrival at our registers (the sign-off command's
+       ``at_mean_arrival``), so the outside registers are taken to have our insertion delay.
+       *Integration notes* tell the chip to balance its tree to that arrival, not to our ``clk``
+       pin. Output stage 2 is at the east edge, so the path is clock-to-Q and a short wire.
+     - sign-off timing with the budgets at the mean arrival
+     - open
+   * - S3
+     - serious
+     - A snapshot requested just after ``hresetn`` could complete on the previous acknowledge, still
+       high, and return stale counts.
+     - The hclk side keeps a pending bit and raises req only while its synchronised ack is low. The
+       ack synchroniser has no reset, and the write clears done.
+     - top snapshot
+     - bench
+
+Checked without a finding
+=========================
+
+- Throughput of 472 Gb/s a tile and 3.776 Tb/s for eight at P = 5, and so 566 Gb/s and 4.531
+  Tb/s at the P = 6 that the first synthesis chose.
+- The loop of 2 cycles against 5 and the latency of 5 against 7 (3 and 7 with both optional
+  stages), neither changed by gaps.
+- Slot reuse at a block's close, the dual-diagonal closure and its flattened form.
+- Phase order 0, 0, 0, 1, 1, 2, 2, 3, 3, 3 with transparent-low lockup latches, with 625 ps or more
+  of hold margin at each step and no two neighbouring tiles on one phase.
+- The snapshot handshake under either reset alone, with shadow registers that have no reset.
+- The M6 bands, with a third of the tile's tracks for the widest bus over a tile (386 wires at
+  P = 6 against 640 tracks), and a run of about 94 um of M6 across a tile.
+- Die edges of 3,088 west and 2,568 east pins along 562 um, and 112 south pins.
