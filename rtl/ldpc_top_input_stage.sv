@@ -1,0 +1,48 @@
+// One register stage of a tile's input pipeline.
+module ldpc_top_input_stage
+  import ldpc_code_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode,
+  input  logic                 in_valid,
+  input  logic                 in_start,
+  input  logic [LANES*Z-1:0]   in_data,
+  output logic                 out_valid,
+  output logic                 out_start,
+  output logic [LANES*Z-1:0]   out_data
+);
+
+  logic               data_clk;
+  logic               valid_q;
+  logic               start_q;
+  logic [LANES*Z-1:0] data_q;
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      start_q <= 1'b0;
+    end else begin
+      valid_q <= in_valid;
+      start_q <= in_valid & in_start;
+    end
+  end
+
+  // DATA
+  ldpc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (test_mode),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_q <= in_data;
+  end
+
+  assign out_valid = valid_q;
+  assign out_start = start_q;
+  assign out_data = data_q;
+
+endmodule
