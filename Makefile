@@ -150,3 +150,6 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 .PHONY: FORCE
 FORCE:
+
+# CONTINUOUS INTEGRATION
+include checks/ci.mk

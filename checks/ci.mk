@@ -1,0 +1,59 @@
+# Continuous integration: the benches with mutants, the flow at full size as far as each level goes, the
+# early sign-off run, equivalence, and the floorplan, scan and slack targets.
+
+CI_OUT := $(BUILD)/ci
+SIGNOFF := signoff
+CHECK_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit
+
+# The last stage of each level's flow, and the routing layer that the locked limits give it.
+ci_last = $(lastword $($(1)_STAGES))
+ci_top_layer = $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/$(1).limits.toml', 'rb'))['routing']['top_layer'])")
+
+.PHONY: ci ci-function ci-flow ci-checks ci-selftest
+ci:
+	$(MAKE) -j 3 --output-sync=target $(foreach level,$(LEVELS),ci-function-$(level)) ci-flow
+	$(MAKE) -j 2 --output-sync=target $(foreach level,$(LEVELS),ci-checks-$(level))
+	$(MAKE) ci-selftest
+	@echo "CI PASS"
+
+ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
+
+ci-flow: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(call ci_last,$(level)).odb)
+
+# $(1): level
+define ci_rules
+.PHONY: ci-function-$(1) ci-checks-$(1) ci-early-$(1) ci-targets-$(1) ci-slack-$(1)
+ci-function-$(1):
+	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,mutants --out $(CI_OUT)/function_$(1)
+
+ci-checks-$(1): ci-early-$(1) ci-targets-$(1) ci-slack-$(1) $(1)-equiv
+
+ci-early-$(1): $(BUILD)/$(1)/$(call ci_last,$(1)).odb
+	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/$(call ci_last,$(1)).def --out $(CI_OUT)/early_$(1)
+
+ci-targets-$(1): $(BUILD)/$(1)/$(call ci_last,$(1)).odb
+	CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/$(call ci_last,$(1)).def CHECK_CHAINS=$(BUILD)/$(1)/scan_chains.txt \
+	  CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $($(1)_LEFS)' CHECK_SETTINGS='$(wildcard flow/$($(1)_DIR)/settings.tcl)' \
+	  CHECK_TOP_LAYER=$(call ci_top_layer,$(1)) $(CHECK_RUN) checks/floorplan_targets.tcl
+
+ci-slack-$(1): $(BUILD)/$(1)/$(call ci_last,$(1)).odb
+	python3 checks/slack.py $(BUILD)/$(1)/reports/$(call ci_last,$(1)).figures $(1) $(call ci_last,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
+
+# Each own check must fail on a bad input: a chain with two links swapped, and a missing pending row.
+ci-selftest: $(BUILD)/ldpc_tile/$(call ci_last,ldpc_tile).odb
+	@mkdir -p $(CI_OUT)/selftest
+	awk '!/^#/ && $$1 == 0 && $$2 == 1 { first = $$0; next } !/^#/ && $$1 == 0 && $$2 == 2 { print; print first; next } { print }' \
+	  $(BUILD)/ldpc_tile/scan_chains.txt > $(CI_OUT)/selftest/swapped_chains.txt
+	! CHECK_LEVEL=ldpc_tile CHECK_DEF=$(BUILD)/ldpc_tile/$(call ci_last,ldpc_tile).def \
+	  CHECK_CHAINS=$(CI_OUT)/selftest/swapped_chains.txt CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS)' \
+	  CHECK_SETTINGS=flow/tile/settings.tcl CHECK_TOP_LAYER=M6 $(CHECK_RUN) checks/floorplan_targets.tcl \
+	  > $(CI_OUT)/selftest/swapped_chains.log 2>&1
+	grep -q "is not fed by the element before it" $(CI_OUT)/selftest/swapped_chains.log
+	printf 'wns_ps -1.0\n' > $(CI_OUT)/selftest/negative.figures
+	! python3 checks/slack.py $(CI_OUT)/selftest/negative.figures ldpc_tile 3_place /dev/null \
+	  > $(CI_OUT)/selftest/negative.log
+	grep -q "FAIL ldpc_tile_3_place_setup" $(CI_OUT)/selftest/negative.log
+	@echo "ci-selftest: both own checks fail on their bad inputs"
