@@ -34,7 +34,8 @@ if {[llength $gates]} {
 }
 
 # SYNTHESIS
-synthesize
+# The inner stages guide the equivalence check; they leave the netlist as it is.
+synthesize -stages $build/1_synth_stages
 report_results
 report_results > $build/reports/1_synth.txt
 report_cell_usage -flat > $build/reports/1_synth_cells.txt

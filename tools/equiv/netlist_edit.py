@@ -1,0 +1,67 @@
+"""Edits of a flat netlist for equivalence checks: ports off, pins open, one cell swapped."""
+
+import re
+
+
+class EditError(Exception):
+    pass
+
+
+def closing(text, start):
+    """Index of the parenthesis that closes the one at start."""
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "(":
+            depth += 1
+        elif text[index] == ")":
+            depth -= 1
+            if depth == 0:
+                return index
+    raise EditError("unbalanced parentheses")
+
+
+def remove_ports(text, module, ports):
+    header = re.search(r"\bmodule\s+" + re.escape(module) + r"\s*\(", text)
+    if not header:
+        raise EditError(f"no module {module}")
+    start = header.end() - 1
+    end = closing(text, start)
+    names = [name.strip() for name in text[start + 1 : end].split(",")]
+    missing = [port for port in ports if port not in names]
+    if missing:
+        raise EditError(f"{module} has no port {', '.join(missing)}")
+    kept = [name for name in names if name not in ports]
+    text = text[: start + 1] + ",\n    ".join(kept) + text[end:]
+
+    for port in ports:
+        declaration = re.compile(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)" + re.escape(port) + r"\s*;", re.M)
+        text, count = declaration.subn(r"\g<1>wire\g<2>" + port + ";", text, count=1)
+        if count != 1:
+            raise EditError(f"no output declaration of {port}")
+    return text
+
+
+def open_pin(text, instance, pin):
+    # Instance names with brackets or dots are escaped and end in a space.
+    name = re.escape("\\" + instance + " ") if re.search(r"[^\w]", instance) else re.escape(instance) + r"\b"
+    found = list(re.finditer(r"^\s*[\w\\]\S*\s+" + name + r"\s*\(", text, re.M))
+    if len(found) != 1:
+        raise EditError(f"{len(found)} instances named {instance}")
+    start = found[0].end() - 1
+    end = closing(text, start)
+    body = text[start:end]
+    connection = re.search(r"\.\s*" + re.escape(pin) + r"\s*\(", body)
+    if not connection:
+        raise EditError(f"{instance} has no connection of {pin}")
+    pin_start = start + connection.end() - 1
+    pin_end = closing(text, pin_start)
+    return text[: pin_start + 1] + text[pin_end:]
+
+
+def swap_cell(text, cell, replacement):
+    """Put replacement in place of the first instance of cell; returns the text and the instance name."""
+    found = re.search(r"^(\s*)" + re.escape(cell) + r"(\s+)(\\\S+|\w+)", text, re.M)
+    if not found:
+        raise EditError(f"no instance of {cell}")
+    text = text[: found.start()] + found.group(1) + replacement + found.group(2) + found.group(3) + text[found.end() :]
+    return text, found.group(3)

@@ -1,0 +1,197 @@
+#!/usr/bin/env python3
+"""Prove a level's netlist equal to its RTL with eqcheck, against a reference written by gatesyn."""
+
+import argparse
+import json
+import os
+import shutil
+import string
+import subprocess
+import sys
+import threading
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist_edit
+
+# Exit codes of eqcheck.
+EQUIVALENT = 0
+DIFFERENT = 1
+# Headroom over the checker's own wall budget before the run is stopped from here.
+WALL_MARGIN_S = 300
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--name", required=True, help="target name for the verdict")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--stage", required=True, help="stage that the netlist was written from")
+    parser.add_argument("--work", required=True, help="folder of the run, emptied first")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--job", required=True, help="job template")
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--rtl", nargs="+", required=True)
+    parser.add_argument("--blackbox", nargs="*", default=[])
+    parser.add_argument("--remove-port", nargs="*", default=[])
+    parser.add_argument("--open-pin", nargs="*", default=[], help="INSTANCE/PIN left open in both designs")
+    parser.add_argument("--hints", help="folder of the synthesis stages")
+    parser.add_argument("--swap", metavar="CELL=REPLACEMENT", help="fault put into the netlist copy")
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--budget-wall", type=int, required=True, help="seconds")
+    parser.add_argument("--budget-rss", type=int, required=True, help="GB")
+    parser.add_argument("--checker", default="eqcheck")
+    parser.add_argument("--reference-tool", default="gatesyn")
+    return parser.parse_args()
+
+
+def run_logged(command, log_path, cwd=None, timeout=None):
+    """Run command, echoing its output and keeping it in log_path; returns the exit code, None if it did not end."""
+    with open(log_path, "w") as log:
+        log.write("$ " + " ".join(command) + "\n")
+        log.flush()
+        try:
+            process = subprocess.Popen(command, cwd=cwd, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        except OSError as error:
+            log.write(f"not started: {error}\n")
+            print(f"{command[0]}: not started: {error}")
+            return None
+        timer = threading.Timer(timeout, process.kill) if timeout else None
+        if timer:
+            timer.start()
+        for line in process.stdout:
+            sys.stdout.write(line)
+            log.write(line)
+        code = process.wait()
+        if timer:
+            if not timer.is_alive():
+                log.write("stopped: over the wall budget\n")
+                return None
+            timer.cancel()
+        return code
+
+
+def write_reference(args, inputs):
+    reference = os.path.join(inputs, "reference.v")
+    command = [args.reference_tool, "ref", "--top", args.top]
+    for lib in args.lib:
+        command += ["--lib", lib]
+    for box in args.blackbox:
+        command += ["--blackbox", box]
+    for port in args.remove_port:
+        command += ["--remove-port", port]
+    command += ["-o", reference, "--findings", os.path.join(inputs, "findings.txt")] + args.rtl
+    code = run_logged(command, os.path.join(args.work, "reference.log"))
+    if code != 0 or not os.path.isfile(reference):
+        return f"the reference was not written (exit {code})"
+
+    if args.open_pin:
+        with open(reference) as source:
+            text = source.read()
+        for item in args.open_pin:
+            instance, _, pin = item.rpartition("/")
+            text = netlist_edit.open_pin(text, instance, pin)
+        with open(reference, "w") as target:
+            target.write(text)
+    return None
+
+
+def write_netlist(args, inputs):
+    with open(args.netlist) as source:
+        text = source.read()
+    if args.remove_port:
+        text = netlist_edit.remove_ports(text, args.top, args.remove_port)
+    for item in args.open_pin:
+        instance, _, pin = item.rpartition("/")
+        text = netlist_edit.open_pin(text, instance, pin)
+    fault = None
+    if args.swap:
+        cell, _, replacement = args.swap.partition("=")
+        text, instance = netlist_edit.swap_cell(text, cell, replacement)
+        fault = f"{instance} swapped from {cell} to {replacement}"
+    with open(os.path.join(inputs, "netlist.v"), "w") as target:
+        target.write(text)
+    return fault
+
+
+def write_job(args):
+    def listed(items):
+        return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+    values = {
+        "liberty_files": listed(os.path.realpath(lib) for lib in args.lib),
+        "threads": args.threads,
+        "budget_wall_s": args.budget_wall,
+        "budget_rss_gb": args.budget_rss,
+    }
+    if args.hints:
+        values["hints"] = listed([os.path.realpath(args.hints)])
+    with open(args.job) as source:
+        template = string.Template(source.read())
+    try:
+        text = template.substitute(values)
+    except KeyError as missing:
+        raise netlist_edit.EditError(f"the job template {args.job} needs {missing}, which was not given")
+    with open(os.path.join(args.work, "job.yaml"), "w") as target:
+        target.write(text)
+
+
+def read_report(work):
+    try:
+        with open(os.path.join(work, "report.json")) as source:
+            return json.load(source)
+    except (OSError, ValueError):
+        return None
+
+
+def main():
+    args = parse_arguments()
+
+    # The checker refuses paths through symbolic links and inputs in its own folder.
+    args.work = os.path.realpath(args.work)
+    shutil.rmtree(args.work, ignore_errors=True)
+    inputs = os.path.join(args.work, "inputs")
+    os.makedirs(inputs)
+    verdict_path = os.path.join(args.work, "verdict.txt")
+
+    def finish(passed, text):
+        line = f"{args.name}: {'PASS' if passed else 'FAIL'}, {text}"
+        with open(verdict_path, "w") as target:
+            target.write(line + "\n")
+        print(line)
+        sys.exit(0 if passed else 1)
+
+    if args.hints and not os.path.isdir(args.hints):
+        finish(False, f"no synthesis stages in {args.hints}")
+
+    # INPUTS
+    try:
+        problem = write_reference(args, inputs)
+        if problem:
+            finish(False, problem)
+        fault = write_netlist(args, inputs)
+        write_job(args)
+    except (netlist_edit.EditError, OSError) as error:
+        finish(False, f"the inputs of the check were not written: {error}")
+
+    # CHECK
+    start = time.monotonic()
+    code = run_logged([args.checker, "--config", "job.yaml"], os.path.join(args.work, "eqcheck.out"),
+                      cwd=args.work, timeout=args.budget_wall + WALL_MARGIN_S)
+    seconds = time.monotonic() - start
+    report = read_report(args.work)
+    verdict = report.get("verdict", "no verdict") if report else "no report"
+    why = f": {report['why']}" if report and report.get("why") else ""
+    summary = f"{verdict}, exit {code}, {seconds:.1f} s"
+
+    # VERDICT
+    # A fault run passes only on a found difference. A run that ends without an answer (exit 2) or
+    # without a report passes neither way.
+    if fault:
+        found = code == DIFFERENT and verdict == "NOT-EQUIVALENT"
+        finish(found, f"fault {fault} in the {args.stage} netlist {'found' if found else 'missed'} ({summary}){why}")
+    proved = code == EQUIVALENT and verdict == "EQUIVALENT"
+    finish(proved, f"{args.stage} netlist {'equals' if proved else 'not proved equal to'} the RTL ({summary}){why}")
+
+
+if __name__ == "__main__":
+    main()
