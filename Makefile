@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .SECONDARY:
 
 include tools/tools.mk
+include tools/equiv.mk
 
 BUILD := build
 

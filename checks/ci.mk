@@ -42,8 +42,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
 
-# Each own check must fail on a bad input: a chain with two links swapped, and a missing pending row.
-ci-selftest: $(BUILD)/ldpc_tile/$(call ci_last,ldpc_tile).odb
+# Each own check must fail on a bad input: a chain with two links swapped, a missing pending row, and a
+# netlist with an inverter turned into a buffer.
+ci-selftest: $(BUILD)/ldpc_tile/$(call ci_last,ldpc_tile).odb ldpc_tile-equiv-fault
 	@mkdir -p $(CI_OUT)/selftest
 	awk '!/^#/ && $$1 == 0 && $$2 == 1 { first = $$0; next } !/^#/ && $$1 == 0 && $$2 == 2 { print; print first; next } { print }' \
 	  $(BUILD)/ldpc_tile/scan_chains.txt > $(CI_OUT)/selftest/swapped_chains.txt
@@ -56,4 +57,4 @@ ci-selftest: $(BUILD)/ldpc_tile/$(call ci_last,ldpc_tile).odb
 	! python3 checks/slack.py $(CI_OUT)/selftest/negative.figures ldpc_tile 3_place /dev/null \
 	  > $(CI_OUT)/selftest/negative.log
 	grep -q "FAIL ldpc_tile_3_place_setup" $(CI_OUT)/selftest/negative.log
-	@echo "ci-selftest: both own checks fail on their bad inputs"
+	@echo "ci-selftest: the target, slack and equivalence checks fail on their bad inputs"
