@@ -1,4 +1,4 @@
-include = "signoff/ldpc_top.limits.toml"
+include = ["signoff/ldpc_top.limits.toml", "flow/top/power_sources.toml"]
 design = "designs/ldpc_top.json"
 
 [files]

@@ -1,0 +1,50 @@
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc microns {value} {
+  global dbu
+  expr {$value / double($dbu)}
+}
+
+proc to_dbu {value} {
+  global dbu
+  expr {round($value * $dbu)}
+}
+
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-6) * $step}
+}
+
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-6) * $step}
+}
+
+# SITE AND TILE OUTLINE
+set site_name asap7sc7p5t
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $site_name]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+set tile_master [[ord::get_db] findMaster ldpc_tile]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+
+# STRIPS AND CHANNELS
+# The west and east strips take the framer and line-mapper pipeline stages, the middle channel the
+# stages that sit between the columns, and the south strip the AHB slave, counters and test logic.
+# Channels are rounded down to whole sites and rows so that they never exceed 12 um.
+set west_strip [snap_up 20.0 $site_width]
+set east_strip [snap_up 20.0 $site_width]
+set middle_channel [snap_down 12.0 $site_width]
+set row_channel [snap_down 12.0 $row_height]
+set south_strip [snap_up 30.0 $row_height]
+
+set column_x [list $west_strip [snap_up [expr {$west_strip + $tile_width + $middle_channel}] $site_width]]
+set row_pitch [expr {[snap_up $tile_height $row_height] + $row_channel}]
+set die_width [snap_up [expr {[lindex $column_x 1] + $tile_width + $east_strip}] $site_width]
+set die_height [snap_up [expr {$south_strip + 3 * $row_pitch + $tile_height}] $row_height]

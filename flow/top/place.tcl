@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] .. common.tcl]
+
+load_stage
+
+set_routing_layers -signal $routing_layers_signal -clock $routing_layers_clock
+set_global_routing_layer_adjustment $routing_layers_signal 0.25
+
+# DESIGN REPAIR
+flow_hook place
+estimate_parasitics -placement
+repair_design -case_ports
+
+# TIMING REPAIR
+# The core reset reaches control flops all over the die, further than buffering for slew alone brings
+# within a clk period. One round of repair left its trees 40 to 150 ps short, depending on where
+# legalisation put their buffers; a second round on the legal placement closes them.
+repair_timing -setup -setup_margin 20
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+save_stage
+
+# ROUTABILITY
+# A global route of the saved placement, for its overflow alone.
+set congestion [file join $flow_reports $flow_output.congestion.rpt]
+global_route -allow_congestion -congestion_report_file $congestion
+set overflow 0
+if {[file exists $congestion]} {
+    set report [open $congestion]
+    foreach line [split [read $report] \n] {
+        if {[regexp {congestion:(\d+)} $line -> tracks]} {
+            incr overflow $tracks
+        }
+    }
+    close $report
+}
+report_stage [dict create overflow $overflow]
+
+# SHIFT MODE
+# The tile chains are timed in shift alone, where a link between tile rows has one phase step. This
+# stage repairs func only; the slack of both modes goes into a report of its own for the later stages,
+# which repair both.
+set_mode func
+read_sdc $::env(FLOW_SDC)
+set ::SIGNOFF_MODE shift
+read_sdc -mode shift $::env(FLOW_SDC)
+unset ::SIGNOFF_MODE
+define_scene func -mode func -liberty $::env(FLOW_LIBS_SS)
+define_scene shift -mode shift -liberty $::env(FLOW_LIBS_SS)
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format end > [file join $flow_reports $flow_output.modes.txt]

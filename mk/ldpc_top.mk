@@ -1,0 +1,39 @@
+LEVELS += ldpc_top
+
+ldpc_top_DIR := top
+ldpc_top_RTL := rtl/ldpc_code_pkg.sv rtl/ldpc_clock_gate.sv rtl/ldpc_clock_mux.sv rtl/ldpc_sync.sv \
+	rtl/ldpc_reset_sync.sv rtl/ldpc_lockup_latch.sv $(sort $(wildcard rtl/ldpc_top*.sv))
+ldpc_top_SDC := constraints/ldpc_top.sdc
+ldpc_top_STAGES := 2_1_floorplan 2_2_scan_swap 3_1_global_place 3_2_scan_stitch 3_place
+ldpc_top_VIEW_SOURCE := 3_place
+
+# The tile is a black box with its abstract and timing views.
+ldpc_top_TILE_VIEWS = $(BUILD)/ldpc_tile/views
+ldpc_top_LEFS = $(ldpc_top_TILE_VIEWS)/ldpc_tile.lef
+ldpc_top_LIBS_SS = $(ldpc_top_TILE_VIEWS)/ldpc_tile_SS.lib
+ldpc_top_LIBS_TT = $(ldpc_top_TILE_VIEWS)/ldpc_tile_TT.lib
+ldpc_top_LIBS_FF = $(ldpc_top_TILE_VIEWS)/ldpc_tile_FF.lib
+ldpc_top_INPUTS = $(ldpc_top_LEFS) $(ldpc_top_LIBS_SS) \
+	$(filter-out flow/top/ir_grid.tcl flow/top/bumps.tcl,$(wildcard flow/top/*.tcl))
+
+# Synthesis reads the tile's slow timing view, which the synthesis hash leaves out.
+$(BUILD)/ldpc_top/1_synth.v: $(ldpc_top_LIBS_SS) $(ldpc_top_LEFS)
+
+# GRID-ONLY DROP
+# The floorplan and grid with the tiles drawing their planned power, before any top logic is placed.
+# The bump feed points that sign-off reads are written from the same grid into flow/top.
+ldpc_top_GRID_SCRIPTS := flow/common.tcl flow/top/ir_grid.tcl flow/top/geometry.tcl flow/top/outline.tcl \
+	flow/top/pdn.tcl flow/top/bumps.tcl
+
+.PHONY: ldpc_top-ir ldpc_top-bumps
+ldpc_top-ir: $(BUILD)/ldpc_top/ir/summary.txt
+
+$(BUILD)/ldpc_top/ir/summary.txt: $(ldpc_top_GRID_SCRIPTS) $(ldpc_top_LEFS) $(ldpc_top_LIBS_TT)
+	@mkdir -p $(@D) $(BUILD)/ldpc_top/logs
+	@echo "== ldpc_top grid-only drop"
+	$(ldpc_top_ENV) FLOW_INPUT=none FLOW_OUTPUT=ir $(PNR_RUN) flow/top/ir_grid.tcl 2>&1 | tee $(BUILD)/ldpc_top/logs/ir.log
+
+ldpc_top-bumps: $(ldpc_top_GRID_SCRIPTS) $(ldpc_top_LEFS) $(ldpc_top_LIBS_TT)
+	@mkdir -p $(BUILD)/ldpc_top/logs
+	$(ldpc_top_ENV) FLOW_INPUT=none FLOW_OUTPUT=ir BUMP_SOURCES=flow/top/power_sources.toml \
+	  $(PNR_RUN) flow/top/ir_grid.tcl 2>&1 | tee $(BUILD)/ldpc_top/logs/bumps.log
