@@ -168,8 +168,11 @@ A second reading of the plan found three more cases.
      - A snapshot requested just after ``hresetn`` could complete on the previous acknowledge, still
        high, and return stale counts.
      - The hclk side keeps a pending bit and raises req only while its synchronised ack is low. The
-       ack synchroniser has no reset, and the write clears done.
-     - top snapshot
+       ack synchroniser has no reset, and the write clears done. The top bench then showed that an
+       ack still in flight for a request that ``hresetn`` dropped can rise after a new request has
+       read ack low, so ``hresetn`` now has a minimum of 4 hclk cycles, which covers that ack's rise,
+       fall and synchroniser.
+     - top snapshot and reset_ahb, with ``hresetn`` at 4 hclk cycles
      - bench
 
 Checked without a finding

@@ -147,7 +147,8 @@ Reset sequence
 #. Power up with ``rst_n`` and ``hresetn`` low, ``test_mode`` and ``scan_en`` low, and the shift
    clocks low.
 #. Start ``clk`` and ``hclk``.
-#. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``hresetn`` for at least one ``hclk`` edge.
+#. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``hresetn`` for at least 4 ``hclk`` cycles,
+   with ``clk`` running.
 #. Release them, in either order.
 #. Write ENABLE. Each framer stream then starts a chain with ``fr_start``. Beats in the first six
    clk edges after ``rst_n`` rises may be dropped, and beats before the enable is seen are dropped.
@@ -175,7 +176,7 @@ What the chip provides
   Liberty.
 - ``hclk`` at 750 MHz, in any phase relation to ``clk``.
 - ``rst_n`` (asserted asynchronously if need be, low for 8 or more ``clk`` cycles) and ``hresetn``
-  (synchronous to ``hclk``).
+  (synchronous to ``hclk``, low for 4 or more ``hclk`` cycles).
 - An AHB-Lite master or interconnect. Our slave never inserts wait states and ignores ``hsize``.
 - Framer registers within the input budget, marking the first beat of each chain with ``fr_start``.
 - Line-mapper registers within the output budget that take every ``lm_valid`` pulse, since there is

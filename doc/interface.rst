@@ -429,10 +429,20 @@ Both resets together do both of the above, and the order of their release is fre
 Minimum lengths
 ---------------
 
-``hresetn`` needs one hclk edge. Every hclk register has a synchronous reset from it, and no
-handshake needs time to wind down. The hclk side's ack synchroniser has no reset and keeps following
-ack, and req rises only once it reads ack low, so an old ack still high after ``hresetn`` only makes
-the next request wait.
+``hresetn`` must be low at 4 or more rising hclk edges, with ``clk`` running. Every hclk register
+has a synchronous reset from it, so one edge clears the slave, but the snapshot handshake needs the
+rest. A request that the reset drops can still be acknowledged: the clk side sees req fall only
+after its two-flop synchroniser, so ack may rise up to two clk edges after the reset edge and falls
+one edge after that. The hclk side's ack synchroniser has no reset and keeps following ack, and a
+new req rises only once it reads ack low. That reading is true once the late ack has risen, fallen
+and passed the synchroniser:
+
+- req's fall seen on clk and ack's rise and fall: 3 clk edges, 2.03 ns
+- ack's fall through the hclk synchroniser: 2 hclk edges, 2.67 ns
+
+The 4.70 ns fit in 4 hclk cycles (5.33 ns). With a shorter reset a new request could take the late
+ack as its own and load counts taken before it was written. The top bench holds ``hresetn`` for
+exactly 4 hclk cycles.
 
 ``rst_n`` must be low at 8 or more rising clk edges, with ``clk`` running. First, what it must
 clear:
