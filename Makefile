@@ -31,6 +31,11 @@ corner_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(VT_FLAVOURS))_$(1)_nldm_2
 
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# Python with KLayout's module, for the GDS merge.
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Barred everywhere: thin cells that crowd M1 pins, flops without a scan twin, scan flops and clock gates
 # (the flow adds scan flops itself, and the clock gates stand in the RTL).
@@ -40,15 +45,20 @@ CORNERS := SS TT FF
 
 # LEVELS
 # Each level names its RTL, constraints, folder of level-specific scripts under flow/, extra inputs of its
-# layout stages (views of hardened blocks: LEF to <level>_LEFS, Liberty to <level>_LIBS_<corner>) and its
-# layout stages, each of which is saved as <stage>.odb and <stage>.def in build/<level>/.
+# layout stages (views of hardened blocks: LEF to <level>_LEFS, Liberty to <level>_LIBS_<corner>, GDS to
+# <level>_GDS) and its layout stages, each of which is saved as <stage>.odb and <stage>.def in
+# build/<level>/. The views, GDS, timing reports and drop estimate come from <level>_VIEW_SOURCE, timing
+# in each of <level>_MODES, and the pictures from <level>_IMAGE_SOURCE where it is set.
 LEVELS := ldpc_tile
 
 ldpc_tile_DIR := tile
 ldpc_tile_RTL := rtl/ldpc_code_pkg.sv rtl/ldpc_clock_gate.sv $(sort $(wildcard rtl/ldpc_tile*.sv))
 ldpc_tile_SDC := constraints/ldpc_tile.sdc
-ldpc_tile_STAGES := 2_1_floorplan 2_2_scan_swap 3_1_global_place 3_2_scan_stitch 3_place
-ldpc_tile_VIEW_SOURCE := 3_place
+ldpc_tile_STAGES := 2_1_floorplan 2_2_scan_swap 3_1_global_place 3_2_scan_stitch 3_place 4_cts 5_1_global_route \
+	5_route 6_final
+ldpc_tile_VIEW_SOURCE := 6_final
+ldpc_tile_IMAGE_SOURCE := 3_place
+ldpc_tile_MODES := func shift capture
 
 # Further levels add themselves to LEVELS in a make include of their own.
 include $(sort $(wildcard mk/*.mk))
@@ -74,7 +84,10 @@ $(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_OUT) FLOW_DIR=flow/$$($(1)_DIR) \
 	FLOW_LIBS_FF='$$(call corner_libs,FF) $$($(1)_LIBS_FF)' \
 	FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR)
 
-.PHONY: $(1)-synth $(1)-views $(1)-images $(1)-clean
+$(1)_IMAGES := $$(or $$($(1)_IMAGE_SOURCE),$$($(1)_VIEW_SOURCE))
+$(1)_FINAL := $$($(1)_OUT)/$$($(1)_VIEW_SOURCE)
+
+.PHONY: $(1)-synth $(1)-views $(1)-images $(1)-clean $(1)-gds $(1)-timing $(1)-power_grid
 $(1)-synth: $$($(1)_OUT)/1_synth.v
 
 $$($(1)_OUT)/hash/1_synth.sha: FORCE $$($(1)_INPUTS)
@@ -89,8 +102,8 @@ $$($(1)_OUT)/1_synth.v: $$($(1)_OUT)/hash/1_synth.sha
 
 $(1)-views: $$(foreach corner,$(CORNERS),$$($(1)_OUT)/views/$(1)_$$(corner).lib) $$($(1)_OUT)/views/$(1).lef
 
-$$($(1)_OUT)/hash/views.sha: FORCE $$($(1)_OUT)/$$($(1)_VIEW_SOURCE).odb
-	@HASH_TEXT='$(HASH_TEXT_COMMON)' flow/hash.sh $$@ $$($(1)_OUT)/$$($(1)_VIEW_SOURCE).odb $$($(1)_SDC) \
+$$($(1)_OUT)/hash/views.sha: FORCE $$($(1)_FINAL).odb
+	@HASH_TEXT='$(HASH_TEXT_COMMON)' flow/hash.sh $$@ $$($(1)_FINAL).odb $$(wildcard $$($(1)_FINAL).spef) $$($(1)_SDC) \
 	  $(FLOW_COMMON) $$($(1)_SETTINGS) $$(call stage_script,$(1),views)
 
 $$($(1)_OUT)/views/$(1).lef: $$($(1)_OUT)/hash/views.sha
@@ -108,14 +121,41 @@ $$($(1)_OUT)/views/$(1)_%.lib: $$($(1)_OUT)/hash/views.sha
 $(1)-images: $$($(1)_OUT)/hash/images.sha
 	@mkdir -p doc/images $$($(1)_OUT)/logs
 	@echo "== $(1) images"
-	@$$($(1)_ENV) FLOW_INPUT=$$($(1)_VIEW_SOURCE) $(VIEWER_RUN) flow/images.tcl 2>&1 | tee $$($(1)_OUT)/logs/images.log
-	@$(IMAGE_CONVERT) $$($(1)_OUT)/$$($(1)_VIEW_SOURCE).layout.png -resize 360x -colors 32 -strip \
+	@$$($(1)_ENV) FLOW_INPUT=$$($(1)_IMAGES) $(VIEWER_RUN) flow/images.tcl 2>&1 | tee $$($(1)_OUT)/logs/images.log
+	@$(IMAGE_CONVERT) $$($(1)_OUT)/$$($(1)_IMAGES).layout.png -resize 360x -colors 32 -strip \
 	  doc/images/$(1)_placed.png
-	@$(IMAGE_CONVERT) $$($(1)_OUT)/$$($(1)_VIEW_SOURCE).density.ppm -filter point -resize 360x -strip \
+	@$(IMAGE_CONVERT) $$($(1)_OUT)/$$($(1)_IMAGES).density.ppm -filter point -resize 360x -strip \
 	  doc/images/$(1)_density.png
 
-$$($(1)_OUT)/hash/images.sha: FORCE $$($(1)_OUT)/$$($(1)_VIEW_SOURCE).odb
-	@flow/hash.sh $$@ $$($(1)_OUT)/$$($(1)_VIEW_SOURCE).def flow/images.tcl
+$$($(1)_OUT)/hash/images.sha: FORCE $$($(1)_OUT)/$$($(1)_IMAGES).odb
+	@flow/hash.sh $$@ $$($(1)_OUT)/$$($(1)_IMAGES).def flow/images.tcl
+
+$(1)-gds: $$($(1)_FINAL).gds
+
+$$($(1)_FINAL).gds: $$($(1)_FINAL).odb flow/gds.py
+	@mkdir -p $$($(1)_OUT)/logs
+	@echo "== $(1) GDS"
+	@$(LAYOUT_PYTHON) flow/gds.py --def $$($(1)_FINAL).def --tech $(LAYOUT_TECH) --top $(1) --out $$@ \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_LEFS) --gds $(CELL_GDS) $$($(1)_GDS) 2>&1 | tee $$($(1)_OUT)/logs/gds.log
+
+# One session for each mode and corner.
+$(1)-timing: $$(foreach mode,$$($(1)_MODES),$$(foreach corner,$(CORNERS),\
+	$$($(1)_OUT)/reports/$$($(1)_VIEW_SOURCE).$$(mode).$$(corner).figures))
+
+$$($(1)_OUT)/reports/$$($(1)_VIEW_SOURCE).%.figures: $$($(1)_FINAL).odb flow/timing.tcl $(FLOW_COMMON) $$($(1)_SDC)
+	@mkdir -p $$($(1)_OUT)/logs
+	@echo "== $(1) timing $$*"
+	@$$($(1)_ENV) FLOW_INPUT=$$($(1)_VIEW_SOURCE) FLOW_OUTPUT=$$($(1)_VIEW_SOURCE).$$* \
+	  FLOW_MODE=$$(word 1,$$(subst ., ,$$*)) FLOW_CORNER=$$(word 2,$$(subst ., ,$$*)) \
+	  $(PNR_RUN) flow/timing.tcl 2>&1 | tee $$($(1)_OUT)/logs/timing_$$*.log
+
+$(1)-power_grid: $$($(1)_OUT)/reports/$$($(1)_VIEW_SOURCE).ir.txt
+
+$$($(1)_OUT)/reports/$$($(1)_VIEW_SOURCE).ir.txt: $$($(1)_FINAL).odb flow/ir.tcl $(FLOW_COMMON) $$($(1)_SETTINGS)
+	@mkdir -p $$($(1)_OUT)/logs
+	@echo "== $(1) static drop"
+	@$$($(1)_ENV) FLOW_INPUT=$$($(1)_VIEW_SOURCE) FLOW_OUTPUT=$$($(1)_VIEW_SOURCE).ir \
+	  $(PNR_RUN) flow/ir.tcl 2>&1 | tee $$($(1)_OUT)/logs/ir.log
 
 $(1)-clean:
 	rm -rf $$($(1)_OUT)

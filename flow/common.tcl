@@ -22,37 +22,100 @@ proc flow_hook {name} {
 }
 
 # LOADING
-proc read_platform {corner} {
+# With several corners, each corner's Liberty is read into a corner of its own.
+proc read_platform {corners} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
     read_lef $::env(FLOW_TECH_LEF)
     foreach lef $::env(FLOW_LEFS) {
         read_lef $lef
     }
-    foreach lib $::env(FLOW_LIBS_$corner) {
-        read_liberty $lib
+    foreach corner $corners {
+        foreach lib $::env(FLOW_LIBS_$corner) {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
     }
 }
 
-proc read_constraints {} {
-    read_sdc $::env(FLOW_SDC)
+# Behind the clock tree the clocks are propagated, and the port budgets count from the tree's mean
+# arrival, which the constraints find once clock_tree_built is set. The wires are estimated first
+# (placement or global_routing) or read from a SPEF file, so that the mean is taken with them.
+proc read_constraints {{parasitics {}}} {
     source [file join $::flow_platform setRC.tcl]
+    if {[file extension $parasitics] eq ".spef"} {
+        read_spef $parasitics
+    } elseif {$parasitics ne ""} {
+        estimate_parasitics -$parasitics
+    }
+    read_sdc $::env(FLOW_SDC)
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    if {[info exists ::clock_wire_layer]} {
+        set_wire_rc -clock -layer $::clock_wire_layer
+    }
     set_dont_use $::env(FLOW_DONT_USE)
 }
 
-proc load_stage {{corner SS}} {
-    read_platform $corner
+proc load_stage {{corners SS} {parasitics {}}} {
+    set ::flow_corners $corners
+    read_platform $corners
     read_db [file join $::flow_build $::flow_input.odb]
-    read_constraints
+    read_constraints $parasitics
 }
 
+# Cells added by the stage take their supply pins from the floorplan's global connections.
 proc save_stage {} {
+    global_connect
     write_db [file join $::flow_build $::flow_output.odb]
     write_def [file join $::flow_build $::flow_output.def]
 }
 
+# REPAIR
+# Hold repair may take the delay cells, which are barred everywhere else. A port path that must hold
+# against a minimum input delay of 0 otherwise takes a string of small buffers.
+proc hold_repair {} {
+    if {[info exists ::hold_cells]} {
+        unset_dont_use $::hold_cells
+    }
+    repair_timing -hold -hold_margin $::hold_margin
+    if {[info exists ::hold_cells]} {
+        set_dont_use $::hold_cells
+    }
+}
+
 # REPORTS
+# Earliest and latest clock arrival over the flops of a clock at one corner, each taken midway between
+# its early and late arrival, as sign-off measures skew. Clock gates and latches are left out.
+proc clock_spread {clock corner} {
+    set head "($clock ^) r "
+    set scene [expr {[llength $::flow_corners] > 1 ? [list -scene $corner] : {}}]
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        with_output_to_variable text [list report_arrival {*}$scene -digits 3 $pin]
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+            lappend times [expr {($early + $late) / 2}]
+        }
+    }
+    if {![llength $times]} {
+        error "no arrival of $clock found at $corner"
+    }
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
 # Timing, area and utilization of the stage, in a report and in one line of figures for the run table.
-proc report_stage {{extra {}}} {
-    set base [file join $::flow_reports $::flow_output]
+# Fillers and decaps count neither as cells nor in the utilization; taps do.
+proc report_stage {{extra {}} {stage_name {}}} {
+    if {$stage_name eq ""} {
+        set stage_name $::flow_output
+    }
+    set base [file join $::flow_reports $stage_name]
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
         -digits 1 > $base.setup.txt
     report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $base.hold.txt
@@ -66,6 +129,7 @@ proc report_stage {{extra {}}} {
     set area 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
         incr cells
         set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
     }
@@ -81,11 +145,60 @@ proc report_stage {{extra {}}} {
         cell_area_um2 [format %.1f $area] \
         utilization [format %.3f [expr {$area / $core_area}]] \
         cells $cells]
+    if {[info exists ::flow_corners] && [llength $::flow_corners] > 1} {
+        foreach corner $::flow_corners {
+            dict set figures wns_${corner}_ps [format %.1f [worst_slack -max -corner $corner]]
+            dict set figures tns_${corner}_ps [format %.1f [total_negative_slack -max -corner $corner]]
+            dict set figures hold_${corner}_ps [format %.1f [worst_slack -min -corner $corner]]
+        }
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built && [info exists ::report_clock]} {
+        foreach corner $::flow_corners {
+            lassign [clock_spread $::report_clock $corner] earliest latest
+            dict set figures latency_${corner}_ps [format %.1f $latest]
+            dict set figures skew_${corner}_ps [format %.1f [expr {$latest - $earliest}]]
+        }
+    }
     set figures [dict merge $figures $extra]
     set out [open $base.figures w]
     dict for {name value} $figures {
         puts $out "$name $value"
     }
     close $out
-    puts "FIGURES $::flow_level $::flow_output $figures"
+    puts "FIGURES $::flow_level $stage_name $figures"
+}
+
+# Markers in a report of the router's rule check, which must exist.
+proc drc_count {report_file} {
+    if {![file exists $report_file]} {
+        error "no rule check report $report_file"
+    }
+    set report [open $report_file]
+    set count [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    return $count
+}
+
+# The router keeps the congestion markers of a route in the database and writes them into the report of
+# any later route that finds none, so they go before each new route.
+proc clear_congestion_markers {} {
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+}
+
+# Overflowed tracks in the router's congestion report, which it writes only where something overflows.
+proc overflow_count {report_file} {
+    set overflow 0
+    if {[file exists $report_file]} {
+        set report [open $report_file]
+        foreach line [split [read $report] \n] {
+            if {[regexp {congestion:(\d+)} $line -> tracks]} {
+                incr overflow $tracks
+            }
+        }
+        close $report
+    }
+    return $overflow
 }

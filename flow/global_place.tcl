@@ -4,11 +4,16 @@ load_stage
 
 # ROUTING LAYERS
 set_routing_layers -signal $routing_layers_signal -clock $routing_layers_clock
-set_global_routing_layer_adjustment $routing_layers_signal 0.25
+set_global_routing_layer_adjustment $routing_layers_signal $routing_adjustment
+
+# PORT BUFFERS
+# Every port that switches meets a buffer first, so that the parent sees one known pin load and drive.
+# They go in before placement, so that the placer makes room for them at the edges.
+buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
 flow_hook global_place
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density
 
 estimate_parasitics -placement
 report_stage

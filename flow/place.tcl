@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage
 
 set_routing_layers -signal $routing_layers_signal -clock $routing_layers_clock
-set_global_routing_layer_adjustment $routing_layers_signal 0.25
+set_global_routing_layer_adjustment $routing_layers_signal $routing_adjustment
 
 # DESIGN REPAIR
 # The scan enable is held by case analysis in every mode, so it is buffered only if asked for.
@@ -20,18 +20,9 @@ estimate_parasitics -placement
 save_stage
 
 # ROUTABILITY
-# A global route of the saved placement, for its overflow alone. The router writes no report where
-# nothing overflows.
+# A global route of the saved placement, for its overflow alone.
 set congestion [file join $flow_reports $flow_output.congestion.rpt]
+file delete $congestion
+clear_congestion_markers
 global_route -allow_congestion -congestion_report_file $congestion
-set overflow 0
-if {[file exists $congestion]} {
-    set report [open $congestion]
-    foreach line [split [read $report] \n] {
-        if {[regexp {congestion:(\d+)} $line -> tracks]} {
-            incr overflow $tracks
-        }
-    }
-    close $report
-}
-report_stage [dict create overflow $overflow]
+report_stage [dict create overflow [overflow_count $congestion]]

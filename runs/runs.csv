@@ -8,3 +8,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 005,2026-12-25,4e1c8cc,ldpc_top,ir_grid,,,,,,,,,grid-only static drop at 1.25 times the planned power and 0.7 V: VDD 1.279% and VSS 1.291% against the top's 2.0%
 006,2026-12-25,4e1c8cc,ldpc_top,synth,-22.3,,,,,4233.8,,25403,tile as a black box by its timing view; area and cells are the top's own; slack is the synthesis estimate of the layout
 006,2026-12-25,4e1c8cc,ldpc_top,place,37.7,0.0,-7.0,0,,72126.6,0.696,47610,die 179.712 x 576.72 um; area and utilization include the eight tiles (65211.2 um2) and cells include the taps; func mode with ideal clocks
+007,2026-12-25,78ef95c,ldpc_tile,place,31.9,0.0,-8.5,2,,4308.8,0.559,28568,uncommitted flow; 16 M6 bands of 42 tracks and a strap pair in each gap; M5 straps 0.12 um every 2.592 um; drop at 55 mW 0.48% VDD and 0.45% VSS after the tree
+008,2026-12-25,78ef95c,ldpc_tile,cts,13.8,0.0,9.3,,,4465.8,0.579,30002,uncommitted flow; first tree; SS and FF repaired together; 1475 hold buffers mostly on in_data; skew 7.6 ps SS and 10.2 ps FF
+008,2026-12-25,acea42c,ldpc_tile,cts,23.7,0.0,6.2,,,4467.9,0.580,30301,uncommitted flow; HB3 and HB4 delay cells for hold repair alone; 826 hold cells; skew 14.8 ps SS and 12.8 ps FF
+009,2026-12-25,acea42c,ldpc_tile,global_route,12.8,0.0,12.9,0,,4513.8,0.586,30532,uncommitted flow; after repair; first route -3.9 ps SS with 1 edge over; routability-driven placement at 90%; port buffers before placement
+010,2026-12-25,acea42c,ldpc_tile,route,22.2,0.0,11.2,0,0,4513.8,0.586,30532,uncommitted flow; extracted; SS setup and FF hold; skew 19.4 ps SS 16.1 TT 14.6 FF; clock slew 43.0 ps at TT; shift +398.1 ps setup and +6.6 ps hold
+010,2026-12-25,acea42c,ldpc_tile,final,22.2,0.0,11.2,0,0,4513.8,0.586,30532,uncommitted flow; same layout as route; drop at 55 mW 0.520% VDD and 0.566% VSS; routed utilization under the 62% target
+011,2026-12-25,acea42c,ldpc_tile,signoff,29.4,,10.6,,0,4473.2,0.586,29141,uncommitted flow; whole sign-off PASS with 28 checks; the first run failed only record until runs/signoff.csv was recorded; workload power 29.3 mW and drop 0.346%

@@ -20,43 +20,60 @@ source [file join $flow_platform openRoad make_tracks.tcl]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # RESERVED M6 BANDS
-# A third of the M6 tracks, in bands spread evenly over the height, is kept free of the tile's wires
-# and power, so that the top can run its buses over the tile there.
+# Narrow bands of M6 tracks, spread evenly over the height, are kept free of the tile's wires and power,
+# so that the top can run each bus bit over the tile beside its own bit slice. The gaps between the
+# bands are equal, and the two edge gaps share what is left.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set m6 [$tech findLayer M6]
 set m6_pitch [$m6 getPitch]
 set m6_tracks [lsort -integer [[$block findTrackGrid $m6] getGridY]]
 set track_count [llength $m6_tracks]
-set band_tracks [expr {round($track_count * $reserved_band_share / $reserved_band_count)}]
-set gap_tracks [expr {($track_count - $reserved_band_count * $band_tracks) / double($reserved_band_count + 1)}]
+set free_count [expr {$track_count - $reserved_band_count * $reserved_band_tracks}]
+set gap_tracks [expr {round(double($free_count) / ($reserved_band_count + 1))}]
+set first_band [expr {($free_count - ($reserved_band_count - 1) * $gap_tracks) / 2}]
+set band_pitch [expr {$reserved_band_tracks + $gap_tracks}]
 
 set bands {}
 for {set band 0} {$band < $reserved_band_count} {incr band} {
-    set first [expr {round($gap_tracks * ($band + 1) + $band_tracks * $band)}]
-    set last [expr {$first + $band_tracks - 1}]
+    set first [expr {$first_band + $band * $band_pitch}]
+    set last [expr {$first + $reserved_band_tracks - 1}]
     set bottom [expr {[lindex $m6_tracks $first] - $m6_pitch / 2}]
     set top [expr {[lindex $m6_tracks $last] + $m6_pitch / 2}]
     odb::dbObstruction_create $block $m6 [$die xMin] $bottom [$die xMax] $top
     lappend bands [list $bottom $top]
-    puts [format "reserved M6 band %d: y %.3f to %.3f um, %d tracks" $band \
-        [expr {double($bottom) / $dbu}] [expr {double($top) / $dbu}] $band_tracks]
 }
-puts [format "reserved M6 tracks: %d of %d" [expr {$reserved_band_count * $band_tracks}] $track_count]
+puts [format "reserved M6 tracks: %d bands of %d, every %d tracks from track %d, %d of %d in all" \
+    $reserved_band_count $reserved_band_tracks $band_pitch $first_band \
+    [expr {$reserved_band_count * $reserved_band_tracks}] $track_count]
 
 # POWER GRID
-# M1 and M2 follow the rails, M5 straps run the whole height and M6 straps stay between the bands.
+# M1 and M2 follow the rails and M5 straps run the whole height. One M6 pair sits in the middle of
+# each gap between bands (the edge gaps take the same pitch), so that no cell is more than half a band
+# pitch from an M6 strap. Each VSS M5 strap stands half a pitch from its VDD strap, so that no gcell
+# column loses more than three vertical tracks to the grid.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
+
+# The VDD strap of a pair lies on the track nearest its place, and its VSS strap on a track too. Offsets
+# count from the core's edge to a strap's middle line.
+set m6_pitch_um [expr {double($m6_pitch) / $dbu}]
+set gap_middle [expr {$first_band + $reserved_band_tracks + ($gap_tracks - 1) / 2.0 - $band_pitch}]
+set vdd_track [expr {round($gap_middle - ($m6_strap_width + $m6_strap_spacing) / 2 / $m6_pitch_um)}]
+set m6_offset [expr {(double([lindex $m6_tracks $vdd_track]) - [$core yMin]) / $dbu}]
+
 define_pdn_grid -name core -pins {M6}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch \
+    -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+    -pitch [expr {$band_pitch * $m6_pitch / double($dbu)}] -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -207,6 +224,25 @@ foreach span $bands {
         }
     }
 }
+
+# Every gap, the edge gaps too, holds one M6 strap of each supply.
+foreach {bottom top} [concat [$die yMin] [join $bands] [$die yMax]] {
+    foreach net_name {VDD VSS} {
+        set straps {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $m6} continue
+                if {[$box yMin] >= $bottom && [$box yMax] <= $top} {
+                    lappend straps [$box yMin]
+                }
+            }
+        }
+        if {[llength [lsort -unique $straps]] != 1} {
+            error "[llength [lsort -unique $straps]] M6 $net_name straps between y [expr {double($bottom) / $dbu}] and [expr {double($top) / $dbu}] um"
+        }
+    }
+}
+
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
         error "port [$bterm getName] has no pin"

@@ -2,8 +2,19 @@
 set side_pin_layer M6                     ;# west and east edges
 set south_pin_layer M5
 set lane_width 64                          ;# bits of one lane and of one parity column
-set reserved_band_count 4                  ;# M6 bands left to the top's buses
-set reserved_band_share [expr {1.0 / 3}]   ;# of the tile's M6 tracks
+set reserved_band_count 16                 ;# M6 bands left to the top's buses
+set reserved_band_tracks 42                ;# each; a third of the tile's 1,995 M6 tracks in all
+
+# POWER GRID
+set m5_strap_width 0.12
+set m5_strap_spacing 1.176                 ;# VSS half a pitch from VDD
+set m5_strap_pitch 2.592
+set m5_strap_offset 0.42
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set planned_power 0.055                    ;# W, functional workload at the typical corner
+set planned_supply 0.7                     ;# V at the typical corner
+set ir_drop_limit_pct 0.8                  ;# static drop on each supply net
 
 # SCAN
 set scan_chain_count 8
@@ -12,9 +23,37 @@ set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_clock_port clk
 set scan_lockup_cell DLLx1_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_exclude {}
 
 # PLACEMENT
 set place_density 0.60
 set routing_layers_signal M2-M6
 set routing_layers_clock M4-M6
+
+# CLOCK TREE
+set report_clock clk                       ;# the clock whose skew the stage reports give
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_skew_target 40.0                 ;# ps at the slow corner
+set clock_slew_target 60.0                 ;# ps at the slow corner
+
+# REPAIR
+set repair_corners {SS FF}
+set setup_margin 0.0
+set hold_margin 5.0
+set hold_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}   ;# delay cells, for hold repair alone
+
+# ROUTING
+set routing_adjustment 0.25
+set route_slack_floor -10.0               ;# ps, worst setup slack at global route
+
+# FILL
+# Fillers of both flavours, so that every gap takes the implant of the cells beside it.
+set filler_cells {}
+foreach flavour {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

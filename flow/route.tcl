@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set clock_tree_built 1
+load_stage $repair_corners
+
+set_routing_layers -signal $routing_layers_signal -clock $routing_layers_clock
+set_global_routing_layer_adjustment $routing_layers_signal $routing_adjustment
+
+# FILLERS
+# Filled before detailed routing, so that the router sees their shapes.
+filler_placement $filler_cells
+check_placement
+
+# DETAILED ROUTE
+set drc_report [file join $flow_reports $flow_output.drc.rpt]
+flow_hook detailed_route
+detailed_route -output_drc $drc_report -verbose 1
+
+# CHECKS
+set antenna_report [file join $flow_reports $flow_output.antenna.rpt]
+set antennas [check_antennas -report_file $antenna_report]
+set violations [drc_count $drc_report]
+check_placement
+save_stage
+
+# TIMING
+# On extracted wires, after the database is saved, since extraction drops the router's patches.
+set spef [file join $flow_build $flow_output.spef]
+extract_parasitics -ext_model_file [file join $flow_platform rcx_patterns.rules]
+write_spef $spef
+read_constraints $spef
+report_stage [dict create drc $violations antennas $antennas]
