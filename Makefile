@@ -194,3 +194,4 @@ FORCE:
 
 # CONTINUOUS INTEGRATION
 include checks/ci.mk
+include checks/signoff.mk

@@ -35,6 +35,8 @@ ci-targets-$(1): $(BUILD)/$(1)/$(call ci_last,$(1)).odb
 	CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/$(call ci_last,$(1)).def CHECK_CHAINS=$(BUILD)/$(1)/scan_chains.txt \
 	  CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $($(1)_LEFS)' CHECK_SETTINGS='$(wildcard flow/$($(1)_DIR)/settings.tcl)' \
 	  CHECK_TOP_LAYER=$(call ci_top_layer,$(1)) $(CHECK_RUN) checks/floorplan_targets.tcl
+	python3 checks/route_layers.py $(BUILD)/$(1)/$(call ci_last,$(1)).def $(call ci_top_layer,$(1))
+	python3 checks/vt_share.py $(BUILD)/$(1)/$(call ci_last,$(1)).def
 
 ci-slack-$(1): $(BUILD)/$(1)/$(call ci_last,$(1)).odb
 	python3 checks/slack.py $(BUILD)/$(1)/reports/$(call ci_last,$(1)).figures $(1) $(call ci_last,$(1))

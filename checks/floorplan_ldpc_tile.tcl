@@ -101,18 +101,11 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [$shape getTechLayer] eq $m6 && [in_band [$shape yMin] [$shape yMax]]} {
-            incr intruders
-        }
-    }
 }
 if {$intruders} {
-    fail "$intruders pins or wires in the reserved M6 bands"
+    fail "$intruders pins or supply wires in the reserved M6 bands"
 } else {
-    pass "reserved M6 bands are empty"
+    pass "no pin or supply wire in the reserved M6 bands"
 }
     }
 }

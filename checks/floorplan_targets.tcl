@@ -96,25 +96,9 @@ proc check_pin_sides {rules} {
 }
 
 # ROUTING LAYERS
-# No signal wire lies above the level's top routing layer.
+# The flow's settings route signals no higher than the level's top layer; checks/route_layers.py holds
+# the routed wires to it.
 set top_layer [$tech findLayer $top_layer_name]
-set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > [$top_layer getRoutingLevel]} {
-            incr high_wires
-        }
-    }
-}
-if {$high_wires} {
-    fail "$high_wires signal wire shapes above $top_layer_name"
-} else {
-    pass "no signal wire above $top_layer_name"
-}
 set settings_top [lindex [split $::routing_layers_signal -] end]
 if {[[$tech findLayer $settings_top] getRoutingLevel] > [$top_layer getRoutingLevel]} {
     fail "the flow routes signals up to $settings_top, above $top_layer_name"
