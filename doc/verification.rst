@@ -1,0 +1,131 @@
+============
+Verification
+============
+
+Each level has a self-checking bench written from *SC-LDPC encoder specification* and *Encoder
+interface*, not from the RTL. Both benches predict every parity block with the reference functions in
+tb/ldpc_ref_pkg.sv, which follow the same equations as the Python model (model/ldpc_model.py). The
+model checks its own chains against the full parity-check matrix, independently of its encoder, and
+the tile bench compares the RTL with the model's vectors in tests/cases/ bit for bit.
+
+Benches
+=======
+
+Each run is selected by ``+test=NAME`` and ends in ``BENCH PASS``. The sign-off command runs them in
+Verilator with ``+period_ns=0.6779`` added.
+
+.. list-table:: Tile bench (tb/ldpc_tile_tb.sv)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it drives and checks
+   * - workload
+     - random blocks at full rate; throughput and the latency of the last beat to its parity
+   * - shift
+     - ``scan_en`` high at 2.5 ns with random scan inputs, then a chain encoded before and after
+   * - back_to_back
+     - a new chain 0 to 3 cycles after the last beat of a chain (review finding R1)
+   * - gaps
+     - gaps of 1 to B + 2 cycles after each beat position, and random gaps (R2)
+   * - start_any
+     - ``in_start`` on every beat position of a block
+   * - reset
+     - ``rst_n`` in mid-traffic at 1 and 8 cycles from a random state, then a beat in the first cycle
+   * - vectors
+     - the model's vectors, with two abandoned partial blocks
+   * - random (seeds 1, 2)
+     - all of the above mixed
+
+.. list-table:: Top bench (tb/ldpc_top_tb.sv)
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - what it drives and checks
+   * - workload
+     - all eight tiles at full rate; throughput
+   * - shift
+     - test mode, the four shift phases, random ``scan_in``; no unknown on ``scan_out``
+   * - reset_core
+     - ``rst_n`` alone in mid-traffic at 8 cycles, from random and all-ones states (R5)
+   * - reset_ahb
+     - ``hresetn`` alone at 4 hclk cycles, a write and a read in the first cycle after it (R6)
+   * - resets_all
+     - both resets together, then an access in the first cycle after each ends
+   * - snapshot
+     - snapshots while counters run, merged requests, each reset in each cycle of the handshake,
+       and a request in the first cycle after ``hresetn`` while the old ack is high
+   * - enable
+     - ENABLE written in mid-block and as a block closes, and falling in each of the 9 cycles from
+       a block's last beat (R10)
+   * - registers
+     - every register, read-back, unmapped offsets
+   * - random (seeds 1, 2, 3)
+     - all of the above mixed
+
+Figures from the sign-off command's runs at commit 866b14c:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - tile
+     - top
+     - bar
+   * - throughput (Gb/s)
+     - 566.46
+     - 4,531.6
+     - 472 and 3,776
+   * - parity latency (cycles)
+     - 5
+     - 9 at the top's pins
+     - 7 at the tile
+   * - line coverage
+     - 100%
+     - 100%
+     - 90%
+   * - branch coverage
+     - 100%
+     - 100%
+     - 90%
+   * - mutants caught, all modules
+     - 30 of 30
+     - 27 of 30
+     - 26 of 30
+   * - mutants caught, control logic
+     - 18 of 20
+     - 17 of 20
+     - 14 of 20
+
+Surviving mutants
+=================
+
+Every survivor was read. None of them has a test that could catch it at the level's ports in a
+cycle-based simulation, for the reasons below. We changed neither the design nor the draw.
+
+- Tile, ``u_closure.fold_valid_q`` stuck at 1, and ``u_rotator_array.valid_q`` stuck at 1. Both only
+  open a clock gate. The coupled terms are steered by their own one-hot selects and the tree inputs
+  by their masks, both of which are zero on a cycle without a beat or a fold, so the extra edges
+  load the same value.
+- Top, the inverted clock of tile 1's parity gate. The parity register then loads half a cycle
+  early from a closure register that is already stable, which a zero-delay simulation cannot see.
+  Equivalence checks each register's clock edge and would fail such a netlist.
+- Top, tile 3's shift clock inverted at its mux. The RTL has no chains (they are stitched in the
+  layout), so only the scan shift simulation of the netlists can see a changed shift phase.
+- Top, three mutants of a drain counter (bits stuck or inverted). Each only lengthens the drain or
+  shortens it to no fewer than the 7 edges that the tile and output stages need; a longer drain only
+  keeps a tile's clock running.
+- Top, tile 6's ``running_q`` set by reset. The top never forwards a beat before a start, so the
+  tile's own rule of dropping beats before the first start is not visible at the top. The tile
+  bench catches this mutant at its level.
+
+Equivalence
+===========
+
+eqcheck proves the netlist of each level's last stage equal to the RTL (``make LEVEL-equiv``), with
+``scan_en`` held at 0 and the scan outputs taken off both designs. At the top the tiles are compared
+at their pins. The proof leaves out the scan paths (``scan_out`` and tile 0's ``scan_in``, which the
+top chains now feed) and, since the top has several clocks, glitches and clock-domain crossings. The
+scan shift simulation covers the chains.
