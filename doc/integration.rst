@@ -102,13 +102,16 @@ position. ``clk`` is at the middle of the south edge.
 The tile as a hardened block
 ============================
 
-- ``ldpc_tile`` is 61.992 x 123.93 um. It is placed eight times, all R0, in four rows of two with
+- ``ldpc_tile`` is 62.1 x 124.2 um. It is placed eight times, all R0, in four rows of two with
   channels under 12 um. Tile k sits in row k / 2 and column k mod 2.
-- It routes on M1 to M6 and keeps 16 bands of 40 M6 tracks free, which its LEF leaves open. The
-  top's buses run over the tiles in those bands.
+- It routes on M1 to M6 and keeps 16 bands of 41 M6 tracks free (656 of 1,941), which its LEF
+  leaves open. The top's buses run over the tiles in those bands.
 - Its Liberty gives its clock insertion delay. The top drives each tile's clock pin that much early,
   through a mux and a gate beside the pin, so top and tile registers meet 120 ps of skew across the
   hierarchy, and 60 ps within a tile.
+- Its Liberty times each ``scan_out`` from the falling edge of the tile clock alone, when the chain's
+  lockup latch opens. The chain's last flop reaches the latch while it is closed, so the latch's D to
+  Q arc is left out of the views (not of the tile's own constraints).
 - Its supply pins are its M6 straps, which the top's M7 straps reach.
 
 Its views come with the top for flat timing and LVS. The chip instantiates only the top.

@@ -52,5 +52,41 @@ if {$view eq "lef"} {
     } else {
         load_stage $view placement
     }
+
+    # Each chain's last flop reaches its lockup latch while the latch is closed, so the scan output
+    # changes only after the falling edge. The latches' D to Q arcs are disabled here alone, so that the
+    # model gives the scan outputs no rising-edge arc, which the parent would time a phase too early.
+    if {[info exists scan_lockup_cell]} {
+        set lockup_latches [get_cells -filter "ref_name == $scan_lockup_cell" *]
+        if {![llength $lockup_latches]} {
+            error "no $scan_lockup_cell lockup latch found"
+        }
+        set_disable_timing -from D -to Q $lockup_latches
+    }
+
     write_timing_model -library_name ${flow_level}_$view -cell_name $flow_level $output
+
+    # Every arc to a scan output must start at the falling edge of the clock.
+    if {[info exists scan_lockup_cell]} {
+        set model [open $output]
+        set pin ""
+        set arcs [dict create]
+        foreach line [split [read $model] \n] {
+            if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+                set pin $name
+            } elseif {[string match "$scan_out_port\\\[*" $pin] && [regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+                dict lappend arcs $pin $type
+            }
+        }
+        close $model
+        if {[dict size $arcs] != $scan_chain_count} {
+            error "[dict size $arcs] of $scan_chain_count scan outputs have arcs in $output"
+        }
+        dict for {pin types} $arcs {
+            if {[lsort -unique $types] ne "falling_edge"} {
+                error "$pin has arcs [lsort -unique $types] in $output"
+            }
+        }
+        puts "timing model: [dict size $arcs] scan outputs with falling-edge arcs only"
+    }
 }

@@ -15,3 +15,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 010,2026-12-25,acea42c,ldpc_tile,route,22.2,0.0,11.2,0,0,4513.8,0.586,30532,uncommitted flow; extracted; SS setup and FF hold; skew 19.4 ps SS 16.1 TT 14.6 FF; clock slew 43.0 ps at TT; shift +398.1 ps setup and +6.6 ps hold
 010,2026-12-25,acea42c,ldpc_tile,final,22.2,0.0,11.2,0,0,4513.8,0.586,30532,uncommitted flow; same layout as route; drop at 55 mW 0.520% VDD and 0.566% VSS; routed utilization under the 62% target
 011,2026-12-25,acea42c,ldpc_tile,signoff,29.4,,10.6,,0,4473.2,0.586,29141,uncommitted flow; whole sign-off PASS with 28 checks; the first run failed only record until runs/signoff.csv was recorded; workload power 29.3 mW and drop 0.346%
+012,2026-12-25,9fee1cb,ldpc_tile,global_route,12.3,0.0,9.3,1,,4472.0,0.614,30291,uncommitted flow; outline 62.1 x 124.2 um with placement density 0.60; stopped with 1 edge over after repair
+012,2026-12-25,9fee1cb,ldpc_tile,global_route,20.1,0.0,9.9,2,,4560.8,0.632,31131,uncommitted flow; trial outline 61.83 x 123.66 um with density 0.64; stopped with 2 edges over after repair
+012,2026-12-25,9fee1cb,ldpc_tile,place,34.0,0.0,-9.4,3,,4353.4,0.598,29259,uncommitted flow; outline 62.1 x 124.2 um from the routed growth of run 010; 16 bands of 41 M6 tracks; density 0.64; ideal clocks
+012,2026-12-25,9fee1cb,ldpc_tile,cts,6.7,0.0,8.0,,,4447.2,0.611,29897,uncommitted flow; skew 17.3 ps SS and 16.2 ps FF
+012,2026-12-25,9fee1cb,ldpc_tile,global_route,8.5,0.0,6.1,0,,4466.8,0.613,30171,uncommitted flow; after repair; first route +5.9 ps SS with 1 edge over
+012,2026-12-25,9fee1cb,ldpc_tile,route,7.5,0.0,5.2,0,0,4466.8,0.613,30171,uncommitted flow; extracted; skew 15.6 ps SS 15.2 TT 14.7 FF; clock slew 42.0 ps at TT; shift +396.7 ps setup and +5.4 ps hold
+012,2026-12-25,9fee1cb,ldpc_tile,final,7.5,0.0,5.2,0,0,4466.8,0.613,30171,uncommitted flow; same layout as route; drop at 55 mW 0.562% VDD and 0.540% VSS; views give scan_out falling-edge arcs only
+012,2026-12-25,9fee1cb,ldpc_tile,signoff,10.2,,5.5,,0,4427.3,0.613,28819,uncommitted flow; whole sign-off PASS; the first run failed only record on the moved figures; recorded once; workload power 29.1 mW and drop 0.388%

@@ -6,14 +6,13 @@ link_design $flow_level
 read_constraints
 
 # OUTLINE
-# The first synthesis of the tile at P = 6 gave 3,760.4 um2 of cells with 4,177 flops. Scan flops add
-# 0.0729 um2 each (304.5 um2), and the clock tree and repair are taken to add 16% on top (the middle of
-# the 8 to 24% seen on this kit), so the routed tile holds about 4,715 um2 and needs 7,605 um2 of core
-# at 62%. The core is 1,142 sites by 463 rows (61.668 x 125.01 um, 7,709 um2), with 20 sites and
-# 5 rows of margin all round, which makes the die 63.828 x 127.71 um (1:2).
+# Sized from the routed tile of the first outline: 4,513.8 um2 of cells and taps, 11.0% over the scan
+# netlist (3,760.4 um2 of synthesis and 304.5 um2 for the scan flops of 4,177 flops). At 62% that needs
+# 7,280 um2 of core. The core is 1,110 sites by 450 rows (59.94 x 121.5 um, 7,283 um2), with 20 sites
+# and 5 rows of margin all round, which makes the die 62.1 x 124.2 um (1:2).
 initialize_floorplan -site asap7sc7p5t \
-    -die_area {0 0 63.828 127.71} \
-    -core_area {1.08 1.35 62.748 126.36}
+    -die_area {0 0 62.1 124.2} \
+    -core_area {1.08 1.35 61.02 122.85}
 source [file join $flow_platform openRoad make_tracks.tcl]
 
 # TAPS

@@ -3,7 +3,7 @@ set side_pin_layer M6                     ;# west and east edges
 set south_pin_layer M5
 set lane_width 64                          ;# bits of one lane and of one parity column
 set reserved_band_count 16                 ;# M6 bands left to the top's buses
-set reserved_band_tracks 42                ;# each; a third of the tile's 1,995 M6 tracks in all
+set reserved_band_tracks 41                ;# each; a third of the tile's 1,941 M6 tracks in all
 
 # POWER GRID
 set m5_strap_width 0.12
@@ -12,7 +12,7 @@ set m5_strap_pitch 2.592
 set m5_strap_offset 0.42
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
-set planned_power 0.055                    ;# W, functional workload at the typical corner
+set planned_power 0.055                    ;# W at the typical corner, about twice the workload's
 set planned_supply 0.7                     ;# V at the typical corner
 set ir_drop_limit_pct 0.8                  ;# static drop on each supply net
 
@@ -27,7 +27,7 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_exclude {}
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.64                     ;# the cells fill 0.60 of the core
 set routing_layers_signal M2-M6
 set routing_layers_clock M4-M6
 
