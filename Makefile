@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/sim.mk
 
 BUILD := build
 
