@@ -11,7 +11,7 @@ signoff: signoff-levels own-checks
 signoff-levels: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SIGNOFF_OUT)/$(level) &&) true
 
-own-checks: $(foreach level,$(LEVELS),ci-targets-$(level)) ldpc_tile-skew
+own-checks: $(foreach level,$(LEVELS),ci-targets-$(level)) ldpc_tile-skew flat-timing scan-shift reset-four-state
 
 # TILE SKEW
 # At every corner, from the extracted routed tile, over the registers' clock pins.
@@ -23,3 +23,24 @@ ldpc_tile-skew-%: $(BUILD)/ldpc_tile/6_final.odb
 	  CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS)' CHECK_LIBS='$(call corner_libs,$*)' \
 	  CHECK_DEF=$(BUILD)/ldpc_tile/6_final.def CHECK_SPEF=$(BUILD)/ldpc_tile/6_final.spef \
 	  CHECK_SDC=$(ldpc_tile_SDC) $(CHECK_RUN) checks/clock_skew.tcl
+
+# FLAT TIMING ACROSS THE HIERARCHY
+# Both levels' final netlists and parasitics, each mode at the slow and the fast corner, with the
+# top's constraints; setup, hold and the skew of clk over the registers of both levels.
+FLAT_OUT := $(BUILD)/checks/flat
+FLAT_SKEW_LIMIT_PS := 120
+FLAT_MODES := func shift capture
+FLAT_CORNERS := SS FF
+
+.PHONY: flat-timing
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+
+flat-timing-%: $$(SIM_TILE_NETLIST) $$(SIM_TOP_NETLIST)
+	@mkdir -p $(FLAT_OUT)
+	$(ldpc_top_ENV) CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	  CHECK_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) CHECK_LIBS='$(call corner_libs,$(word 2,$(subst -, ,$*)))' \
+	  CHECK_TILE_NETLIST=$(SIM_TILE_NETLIST) CHECK_TOP_NETLIST=$(SIM_TOP_NETLIST) \
+	  CHECK_TILE_SPEF=$(BUILD)/ldpc_tile/6_final.spef CHECK_TOP_SPEF=$(BUILD)/ldpc_top/6_final.spef \
+	  CHECK_SDC=$(ldpc_top_SDC) CHECK_OUT=$(FLAT_OUT) \
+	  $(PNR_RUN) checks/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1 || { tail -5 $(FLAT_OUT)/$*.log; exit 1; }
+	@grep "^flat \|FLAT TIMING" $(FLAT_OUT)/$*.log
