@@ -13,7 +13,7 @@ ci_top_layer = $(shell python3 -c "import tomllib; print(tomllib.load(open('sign
 ci:
 	$(MAKE) -j 3 --output-sync=target $(foreach level,$(LEVELS),ci-function-$(level)) ci-flow
 	$(MAKE) -j 2 --output-sync=target $(foreach level,$(LEVELS),ci-checks-$(level))
-	$(MAKE) ci-selftest
+	$(MAKE) ci-selftest ci-docs
 	@echo "CI PASS"
 
 ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
@@ -43,6 +43,13 @@ ci-slack-$(1): $(BUILD)/$(1)/$(call ci_last,$(1)).odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))
+
+# The documents parse without warnings.
+.PHONY: ci-docs
+ci-docs:
+	@for document in doc/*.rst tools/README.rst runs/*.rst; do \
+	  python3 -m docutils --halt=warning $$document /dev/null || exit 1; \
+	done
 
 # Each own check must fail on a bad input: a chain with two links swapped, a missing pending row, and a
 # netlist with an inverter turned into a buffer.

@@ -28,17 +28,17 @@ tree and hold repair have 11 points left before the tile passes 62%.
 Before and after
 ----------------
 
-=======================  =============  =============
-Run                      002            003
-=======================  =============  =============
-Die (um)                 61.99 x 123.93 63.83 x 127.71
-Placed WNS (SS, func)    +21.3 ps       +25.4 ps
-Placed TNS               0              0
-Hold (ideal clocks)      -9.1 ps        -7.2 ps
-Placed cell area         4,300.9 um2    4,286.0 um2
-Utilization              59.3%          55.6%
-Global-route overflow    (not run)      3 tracks
-=======================  =============  =============
+=======================  ===============  ===============
+Run                      002              003
+=======================  ===============  ===============
+Die (um)                 61.99 x 123.93   63.83 x 127.71
+Placed WNS (SS, func)    +21.3 ps         +25.4 ps
+Placed TNS               0                0
+Hold (ideal clocks)      -9.1 ps          -7.2 ps
+Placed cell area         4,300.9 um2      4,286.0 um2
+Utilization              59.3%            55.6%
+Global-route overflow    (not run)        3 tracks
+=======================  ===============  ===============
 
 The M6 bands follow the new height: four bands of 166 tracks (664 of 1,995). The west and east edges
 have 1,137 free M6 tracks for 386 and 321 pins.
