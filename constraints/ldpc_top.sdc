@@ -72,6 +72,22 @@ if {$sdc_mode eq "func"} {
     set_case_analysis 1 [get_ports rst_n]
 }
 
+# CLOCK GATES AND TILE INPUTS IN TEST MODES
+if {$sdc_mode ne "func"} {
+    # With test_mode high every clock gate of the top is held open by its test enable, so no gate
+    # samples its enable.
+    set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
+}
+if {$sdc_mode eq "shift"} {
+    # While shifting, every tile register takes its scan input and none of the tiles' functional inputs
+    # is sampled. Each tile shifts on its own phase, which would time these paths over a phase step.
+    set_false_path -to [get_pins {slice*.u_tile/rst_n slice*.u_tile/in_*}]
+    # The framer ports and the tiles' outputs reach only scan flops and clock gates, none of which
+    # samples them while shifting.
+    set_false_path -from [get_ports {fr_valid* fr_start* fr_data*}]
+    set_false_path -through [get_pins {slice*.u_tile/out_*}]
+}
+
 # PORT LOADS AND DRIVERS
 set_load 10.0 [all_outputs]
 if {![info exists ::abstract_view] || !$::abstract_view} {

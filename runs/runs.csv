@@ -23,3 +23,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 012,2026-12-25,9fee1cb,ldpc_tile,route,7.5,0.0,5.2,0,0,4466.8,0.613,30171,uncommitted flow; extracted; skew 15.6 ps SS 15.2 TT 14.7 FF; clock slew 42.0 ps at TT; shift +396.7 ps setup and +5.4 ps hold
 012,2026-12-25,9fee1cb,ldpc_tile,final,7.5,0.0,5.2,0,0,4466.8,0.613,30171,uncommitted flow; same layout as route; drop at 55 mW 0.562% VDD and 0.540% VSS; views give scan_out falling-edge arcs only
 012,2026-12-25,9fee1cb,ldpc_tile,signoff,10.2,,5.5,,0,4427.3,0.613,28819,uncommitted flow; whole sign-off PASS; the first run failed only record on the moved figures; recorded once; workload power 29.1 mW and drop 0.388%
+013,2026-12-25,771e915,ldpc_top,cts,-40.0,-275.6,1.3,,,69997.9,0.706,62249,uncommitted flow; tile of run 012; SS setup and FF hold over func and shift; shift SS +146.2 ps; register spread across the hierarchy 27.2 ps SS and 31.6 ps FF; 11045 hold cells
+014,2026-12-25,771e915,ldpc_top,global_route,-13.8,-176.2,-18.7,0,,70298.1,0.709,65665,uncommitted flow; hold repair alone (design and setup repair took setup from -13.0 to -42.6 ps); 3416 hold cells; spread 55.5 ps SS and 60.6 ps FF
+014,2026-12-25,771e915,ldpc_top,route,-25.0,-385.3,-1.2,0,20,70298.1,0.709,65665,uncommitted flow; extracted; 20 M6 spacing markers at the tiles' east-edge pins; 25 s of detailed routing
+014,2026-12-25,771e915,ldpc_top,final,-27.5,-387.9,1.2,0,20,70298.1,0.709,65665,uncommitted flow; one session a mode and corner; func SS and FF shown; shift +385.8 ps setup and +1.6 ps hold; capture -23.0 ps; clock slew 46.1 ps at TT; spread 38.4 ps SS 26.3 TT 31.8 FF

@@ -44,7 +44,20 @@ set middle_channel [snap_down 12.0 $site_width]
 set row_channel [snap_down 12.0 $row_height]
 set south_strip [snap_up 30.0 $row_height]
 
-set column_x [list $west_strip [snap_up [expr {$west_strip + $tile_width + $middle_channel}] $site_width]]
-set row_pitch [expr {[snap_up $tile_height $row_height] + $row_channel}]
+# Tiles stand on a grid of 0.192 um, a whole number of M4 to M7 track pitches, so that the tracks and
+# pins of a tile are the top's own. Off that grid the pins on M6 lie between the top's tracks and the
+# buses over the tiles miss the reserved bands.
+set track_grid 0.192
+set column_x [snap_up $west_strip $track_grid]
+lappend column_x [expr {$column_x + [snap_down [expr {$tile_width + $middle_channel}] $track_grid]}]
+set south_strip [snap_up $south_strip $track_grid]
+set row_pitch [snap_down [expr {$tile_height + $row_channel}] $track_grid]
 set die_width [snap_up [expr {[lindex $column_x 1] + $tile_width + $east_strip}] $site_width]
 set die_height [snap_up [expr {$south_strip + 3 * $row_pitch + $tile_height}] $row_height]
+
+# M5 SUPPLY STRAPS
+# They run over the whole height of the die, so the south pins on M5 keep off them.
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3

@@ -1,11 +1,11 @@
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join $::env(FLOW_DIR) routing.tcl]
 
 load_stage
 source [file join $::env(FLOW_DIR) fences.tcl]
 
 # ROUTING LAYERS
-set_routing_layers -signal $routing_layers_signal -clock $routing_layers_clock
-set_global_routing_layer_adjustment $routing_layers_signal 0.25
+set_top_routing
 
 # GLOBAL PLACEMENT
 # The placer leaves the netlist alone here: a fence is closed to every cell outside its group, so its

@@ -79,4 +79,9 @@ foreach port [$block getBTerms] {
   }
 }
 set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5.0 -min_distance 0.5
+set strap_pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+set strap_gaps {}
+for {set x $m5_strap_offset} {$x < $die_width} {set x [expr {$x + $m5_strap_pitch}]} {
+  lappend strap_gaps -exclude [format "bottom:%.3f-%.3f" [expr {$x - 0.1}] [expr {$x + $strap_pair + 0.1}]]
+}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5.0 -min_distance 0.5 {*}$strap_gaps

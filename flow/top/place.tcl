@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] .. common.tcl]
+source [file join $::env(FLOW_DIR) routing.tcl]
 
 load_stage
 
-set_routing_layers -signal $routing_layers_signal -clock $routing_layers_clock
-set_global_routing_layer_adjustment $routing_layers_signal 0.25
+set_top_routing
 
 # DESIGN REPAIR
 flow_hook place

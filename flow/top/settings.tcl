@@ -11,3 +11,38 @@ set scan_exclude {slice*.u_tile u_test_control.u_reset_sync.* scan_path*.u_locku
 set place_density 0.65
 set routing_layers_signal M2-M7
 set routing_layers_clock M4-M7
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_skew_target 40.0                 ;# ps at the slow corner
+set clock_slew_target 60.0                 ;# ps at the slow corner
+# Copies of the RTL's gates, taken by the tree builder alone. The DC gates need 110 ps of enable setup
+# at the slow corner against 65 ps for these.
+set clock_gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set tile_balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set tile_balance_tolerance 6.0             ;# ps of tile register offset left alone
+
+# REPAIR
+set repair_corners {SS FF}
+set setup_margin 0.0
+set hold_margin 5.0
+set hold_cells {HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set hold_buffer_percent 40
+set hold_barred_cells {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L}   ;# kept out of hold repair
+
+# ROUTING
+set routing_adjustment 0.25
+set band_layer_adjustment 0.0            ;# M6, see routing.tcl
+# The framer inputs hold against a reference register with no common clock path, so their delay cells
+# sit between a setup and a hold bound about 0.1 of the tree's latency apart from either side. Global
+# route reads them 10 to 20 ps slower than extraction does.
+set route_slack_floor -20.0               ;# ps, worst setup slack at global route
+# Fillers of both flavours, so that every gap takes the implant of the cells beside it.
+set filler_cells {}
+foreach flavour {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$flavour
+    }
+}

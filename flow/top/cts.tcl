@@ -1,0 +1,233 @@
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join $::env(FLOW_DIR) modes.tcl]
+source [file join $::env(FLOW_DIR) hierarchy.tcl]
+source [file join $::env(FLOW_DIR) routing.tcl]
+
+load_stage $repair_corners placement
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set_top_routing
+
+# TILE CLOCK CELLS
+# Each tile's clock mux and gate go two rows below the tile's clock pin, so that the gate's output net is
+# a short stub and the tree builder sees the tile where it is. The gate is then clocked a tile insertion
+# earlier than the top's registers, so its enable register and the cells between them follow it.
+proc odb_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+proc enable_cone {iterm depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $depth == 0} {
+        return {}
+    }
+    set cone {}
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        lappend cone $inst
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                lappend cone {*}[enable_cone $input [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $cone
+}
+
+foreach tile [get_cells slice*.u_tile] {
+    set tile_name [get_full_name $tile]
+    set slice [string range $tile_name 0 [string last . $tile_name]]
+    set inst [$block findInst [odb_name $tile_name]]
+    set pin [[$inst findITerm clk] getBBox]
+    set y [expr {[[$inst getBBox] yMin] - 2 * $row_height}]
+    set gate [$block findInst [odb_name "${slice}u_clock_gate.u_cell"]]
+    set mux [$block findInst [odb_name "${slice}u_clock_mux.u_mux"]]
+    if {$gate eq "NULL" || $mux eq "NULL"} {
+        error "no clock gate or mux for $tile_name"
+    }
+    set x [expr {[$pin xCenter] - [[$gate getMaster] getWidth] / 2}]
+    $gate setLocation $x $y
+    $mux setLocation [expr {$x - [[$mux getMaster] getWidth]}] $y
+
+    set enable_register [get_cells -quiet "${slice}u_control.gate_enable_q*"]
+    if {[llength $enable_register] != 1} {
+        error "no single gate enable register for $tile_name"
+    }
+    foreach inst [concat [enable_cone [$gate findITerm ENA] 4] \
+            [list [$block findInst [odb_name [get_full_name $enable_register]]]]] {
+        $inst setLocation [expr {$x + [[$gate getMaster] getWidth]}] [expr {$y - $row_height}]
+    }
+}
+
+# STAGE 1 ENABLES
+# The first input stage's gate takes its enable straight from fr_valid and fr_start, with half a period
+# of input budget and a gate that the tree clocks earlier than the registers behind it. Its logic cone
+# goes next to the tile's fr_valid pin, where repair and legalisation may have left it tens of microns
+# away.
+foreach gate [get_cells slice*.u_input_stage1.u_clock_gate.u_cell] {
+    set gate_name [get_full_name $gate]
+    regexp {slice\[(\d+)\]} $gate_name -> tile
+    set port [[$block findBTerm "fr_valid\[$tile\]"] getBBox]
+    set cone [lsort -unique [enable_cone [[$block findInst [odb_name $gate_name]] findITerm ENA] 6]]
+    foreach inst $cone {
+        $inst setLocation [expr {[$port xMax] + 2 * $row_height}] [$port yMin]
+    }
+    puts "stage 1 enable of tile $tile: [llength $cone] cells beside fr_valid\[$tile\]"
+}
+detailed_placement
+
+# TREE CONSTRAINTS
+# One tree serves func and shift: the clock muxes' selects are left free, so that clk and hclk reach the
+# registers together with the shift phases, which are clocks of their own here and exclusive with the
+# functional clocks. The phases' trees are then balanced like the core tree.
+unset_case_analysis [get_ports {test_mode scan_en shift_clk0 shift_clk1 shift_clk2 shift_clk3}]
+foreach phase {0 1 2 3} {
+    set rise [expr {$phase * 625.0}]
+    create_clock -name shift_clk$phase -period 2500.0 -waveform [list $rise [expr {$rise + 1250.0}]] \
+        [get_ports shift_clk$phase]
+}
+set_clock_groups -name tree_modes -logically_exclusive -group [get_clocks {clk hclk}] \
+    -group [get_clocks shift_clk*]
+
+# CLOCK TREE
+# The builder may copy the RTL's clock gates next to their registers, which is barred to every other step.
+set clock_tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer]
+flow_hook clock_tree
+flow_hook clock_gate_copies
+unset_dont_use $clock_gate_cells
+clock_tree_synthesis {*}$clock_tree_options
+set_dont_use $clock_gate_cells
+report_cts -out_file [file join $flow_reports $flow_output.cts.txt]
+
+# PORT BUDGETS
+# Both modes are read again behind the tree, so that the port delays count from its mean arrival.
+set clock_tree_built 1
+read_modes placement
+
+# TILE BALANCE
+# The tree builder aims each tile's clock pin at its latest register (max_clock_tree_path). The top's
+# registers and the tile's are balanced at their means instead, so a tile whose registers come earlier
+# than the top's by more than the tolerance gets the buffer before its pin that evens the two corners
+# out best. Each buffer is tried in place and taken out again.
+proc top_means {} {
+    set means {}
+    foreach corner $::flow_corners {
+        lassign [hierarchy_arrivals clk $corner $corner] top tiles
+        dict set means $corner [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+    }
+    return $means
+}
+
+proc tile_offset {pin means} {
+    set worst 0.0
+    set offsets {}
+    foreach corner $::flow_corners {
+        set time [mid_arrival $pin clk $corner]
+        set offset [expr {$time + [tile_insertion $corner [get_property $pin slew_max]] - [dict get $means $corner]}]
+        lappend offsets $offset
+        set worst [expr {max($worst, abs($offset))}]
+    }
+    return [list $worst $offsets]
+}
+
+proc balance_buffer {tile_pin cell name} {
+    set tile_name [string range $tile_pin 0 [string last / $tile_pin]-1]
+    set box [[[[ord::get_db_block] findInst [odb_name $tile_name]] findITerm clk] getBBox]
+    set location [list [expr {[$box xCenter] / double($::dbu)}] [expr {([$box yMin] - $::row_height) / double($::dbu)}]]
+    set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $tile_pin] -location $location \
+        -buffer_name $name -net_name $name]
+    set_dont_touch $inst
+    estimate_parasitics -placement
+    return [get_full_name $inst]
+}
+
+proc remove_balance_buffer {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [odb_name $name]]
+    unset_dont_touch [get_cells $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+}
+
+set means [top_means]
+set balance_report [open [file join $flow_reports $flow_output.tile_balance.txt] w]
+puts $balance_report "# tile, buffer, offset of its registers from the top's mean at [join $flow_corners {, }] before and after (ps)"
+foreach pin [get_pins slice*.u_tile/clk] {
+    set pin_name [get_full_name $pin]
+    regexp {slice\[(\d+)\]} $pin_name -> tile
+    lassign [tile_offset $pin $means] best offsets
+    set before $offsets
+    set choice none
+    if {$best > $tile_balance_tolerance && [tcl::mathfunc::min {*}$offsets] < 0} {
+        foreach cell $tile_balance_cells {
+            set name [balance_buffer $pin_name $cell tile_clock_balance_$tile]
+            lassign [tile_offset $pin $means] worst trial
+            remove_balance_buffer $name
+            if {$worst < $best} {
+                set best $worst
+                set choice $cell
+                set offsets $trial
+            }
+        }
+        if {$choice ne "none"} {
+            balance_buffer $pin_name $choice tile_clock_balance_$tile
+        }
+    }
+    puts $balance_report [format "%d %s %s -> %s" $tile $choice [join [lmap offset $before {format %.1f $offset}]] \
+        [join [lmap offset $offsets {format %.1f $offset}]]]
+}
+close $balance_report
+
+# TIMING REPAIR
+# Setup first, then hold in both modes and at both corners, which may not take back the setup slack.
+# The framer inputs have a minimum budget of 0 against a reference register whose early clock path
+# shares almost nothing with theirs, so each of their 3,072 bits needs about a tenth of the tree's
+# latency of hold delay; the buffer limit is raised for them.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set cells_before_hold [llength [$block getInsts]]
+hold_repair_top
+
+# Hold delay on a framer bit is sized for the fast corner, where the cells are twice as quick, and can
+# overshoot the bit's setup budget at the slow one. A second setup pass resizes those without taking
+# the delay cells out, and hold repair follows again for the bits that it made too quick.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+hold_repair_top
+set hold_cells_added [expr {[llength [$block getInsts]] - $cells_before_hold}]
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORTS
+set skew_report [open [file join $flow_reports $flow_output.hierarchy.txt] w]
+set spreads {}
+foreach corner $flow_corners {
+    foreach {clock scene mode} [list clk $corner func hclk $corner func shift_clk0 shift_$corner shift] {
+        set_mode $mode
+        lassign [hierarchy_line $clock $scene $corner] line spread
+        puts $skew_report $line
+        if {$clock eq "clk"} {
+            dict set spreads hierarchy_skew_${corner}_ps [format %.1f $spread]
+        }
+    }
+}
+close $skew_report
+set_mode func
+report_clock_skew -digits 1 > [file join $flow_reports $flow_output.skew.txt]
+report_stage [dict merge [mode_figures] $spreads [dict create hold_cells $hold_cells_added]]
+save_stage
