@@ -27,3 +27,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 014,2026-12-25,771e915,ldpc_top,global_route,-13.8,-176.2,-18.7,0,,70298.1,0.709,65665,uncommitted flow; hold repair alone (design and setup repair took setup from -13.0 to -42.6 ps); 3416 hold cells; spread 55.5 ps SS and 60.6 ps FF
 014,2026-12-25,771e915,ldpc_top,route,-25.0,-385.3,-1.2,0,20,70298.1,0.709,65665,uncommitted flow; extracted; 20 M6 spacing markers at the tiles' east-edge pins; 25 s of detailed routing
 014,2026-12-25,771e915,ldpc_top,final,-27.5,-387.9,1.2,0,20,70298.1,0.709,65665,uncommitted flow; one session a mode and corner; func SS and FF shown; shift +385.8 ps setup and +1.6 ps hold; capture -23.0 ps; clock slew 46.1 ps at TT; spread 38.4 ps SS 26.3 TT 31.8 FF
+015,2026-12-25,88f841f,ldpc_top,global_route,-22.6,-189.8,-27.8,0,,70424.5,0.710,70127,uncommitted flow; buffer_ports on every port after the fences (3120 in and 2608 out); stopped at the -20 ps gate; taken back
+015,2026-12-25,88f841f,ldpc_top,global_route,-41.1,-15178.6,-17.8,0,,70249.8,0.709,65691,uncommitted flow; repair_design after the tree for the clock muxes' select; stopped at the gate; taken back
+015,2026-12-25,88f841f,ldpc_top,global_route,-39.4,-12918.0,-15.1,0,,70245.4,0.709,65008,committed scripts rebuilt; stopped at the gate where run 014 read -13.8 ps; unrepaired -38.9 ps; tree stage -39.1 ps
+016,2026-12-25,HEAD,ldpc_top,final,-67.9,-22545.0,-0.2,0,20,70245.4,0.709,65008,committed flow rebuilt from synthesis; route slack floor -50 ps; run 014 (-27.5 ps) came from stages run by hand and does not repeat; skew across the hierarchy 34.1 ps SS 29.0 ps FF; shift +327.1 ps

@@ -37,3 +37,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops and chains are added by the flow after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_path*.u_lockup_latch.u_latch"]
+reason = "each top chain ends in a lockup latch that holds its last bit for half a shift period"
+
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the register slave never inserts a wait state and always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every access is taken as a word access, so the byte address and hsize are not read; htrans[0] only tells SEQ from NONSEQ; only ENABLE's eight bits and SNAPSHOT's bit 0 are writable"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.enable_q", "u_ahb.request_q", "u_counters.ack_q"]
+reason = "the ENABLE bits and the snapshot request enter clk, and the acknowledge enters hclk, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.shadow_q"]
+to = ["u_ahb.copy_q"]
+reason = "the shadows hold still from the acknowledge's rise until the request falls, and hclk loads its copies only while the synchronised acknowledge is high"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb.copy_q"]
+to = ["scan_path*.u_lockup_latch.u_latch"]
+reason = "scan path only: where a top chain ends in the register slave, its lockup latch takes the last copy register; the latch feeds only tile 0's scan input, which the tile selects only while scan_en is high, when both domains shift on phase 0"

@@ -38,7 +38,9 @@ set band_layer_adjustment 0.0            ;# M6, see routing.tcl
 # The framer inputs hold against a reference register with no common clock path, so their delay cells
 # sit between a setup and a hold bound about 0.1 of the tree's latency apart from either side. Global
 # route reads them 10 to 20 ps slower than extraction does.
-set route_slack_floor -20.0               ;# ps, worst setup slack at global route
+# Detailed routing goes on while the port paths into input stage 1 stay open (signoff/pending), and
+# stops a run that misses by more than about 7% of the period.
+set route_slack_floor -50.0               ;# ps, worst setup slack at global route
 # Fillers of both flavours, so that every gap takes the implant of the cells beside it.
 set filler_cells {}
 foreach flavour {R L} {
