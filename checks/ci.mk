@@ -24,7 +24,7 @@ ci-flow: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(call ci_last,$(level)).od
 define ci_rules
 .PHONY: ci-function-$(1) ci-checks-$(1) ci-early-$(1) ci-targets-$(1) ci-slack-$(1)
 ci-function-$(1):
-	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,mutants --out $(CI_OUT)/function_$(1)
+	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_$(1)
 
 ci-checks-$(1): ci-early-$(1) ci-targets-$(1) ci-slack-$(1) $(1)-equiv
 

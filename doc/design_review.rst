@@ -51,7 +51,7 @@ Findings
        tile's timing view.
      - flat-timing script (skew across the hierarchy at every corner, top-to-tile hold at FF), hold
        buffer count of the top
-     - open
+     - flat timing: skew 34.1 ps SS (run 016); 14,461 hold cells, open
    * - R4
      - serious
      - Each scan path ended on tile 7's lockup latch, which changes at the falling edge of phase 3.
@@ -60,7 +60,7 @@ Findings
        a path never wraps from phase 3 to phase 0.
      - tile and top shift runs. Shift-mode timing at SS in sign-off, and the shift simulation
        through every path on the final netlists
-     - bench, sign-off open
+     - bench; top shift setup +327.1 ps (run 016)
    * - R5
      - serious
      - A tile's clock gate was closed while its reset was asserted, since the enable resets to 0.
@@ -70,7 +70,7 @@ Findings
        cycles) covers the synchroniser, the per-tile reset register, the gate latch and the tile.
      - top reset_core (mid-traffic, at 8 cycles, from random and all-ones states) and resets_all,
        tile reset. Four-state reset simulation
-     - bench, four-state open
+     - bench; four-state reset simulation
    * - R6
      - serious
      - With ``hresetn`` through a two-flop synchroniser, the slave stays in reset for two cycles
@@ -87,7 +87,7 @@ Findings
        before the placement settings are fixed (0.60% tile and 1.17% top by hand, planned).
      - early grid-only IR run on the trial netlist. Sign-off power and IR for both workloads at
        both levels
-     - open
+     - tile sign-off 0.388%; top grid only 1.64% VDD, 1.76% VSS at 1.25 x (run 015)
    * - R8
      - serious
      - A six-level log shifter per rotator across the bit-sliced height puts about 2,500 wires
@@ -96,7 +96,7 @@ Findings
      - Each rotator is a one-hot AND-OR selection of its few fixed shifts over its lane's vertical
        bus, with selects decoded a cycle ahead, for about 1,000 wires and 330 ps (planned).
      - placed congestion map and placed timing at SS of the tile
-     - open
+     - runs 004 and 012
    * - R9
      - serious
      - An outline at 62% of the synthesized area (about 63 x 126 um for the planned 4,900 um²)
@@ -105,7 +105,7 @@ Findings
      - The outline is sized for the routed tile and fixed from the first placement, 61.992 x 123.93
        um from the first synthesis.
      - utilization check on the routed tile
-     - open
+     - run 012: 61.3% routed
    * - R10
      - minor
      - An 8-cycle drain leaves no spare cycle with both optional pipeline stages. One edge short,
@@ -149,9 +149,10 @@ A second reading of the plan found three more cases.
      - In test mode the tester supplies ``clk`` and ``hclk``, holds them low during shift, changes
        ``scan_en`` only while every clock is low, and gives one launch and one capture pulse. Each
        shift cycle starts with phase 0.
-     - *Encoder interface*, section Shift protocol. Shift simulation with a capture between loads,
-       planned with the scan stitching
-     - open
+     - *Encoder interface*, section Shift protocol. The scan shift simulation (``make scan-shift``)
+       follows that protocol on the routed netlists of both levels: load, one capture pulse with
+       ``scan_en`` low and the shift clocks low, unload and flush
+     - sim
    * - S2
      - serious
      - Counted from the ``clk`` pin, the 45% output budget of ``lm_parity`` leaves about 352 ps at
@@ -162,7 +163,7 @@ A second reading of the plan found three more cases.
        *Integration notes* tell the chip to balance its tree to that arrival, not to our ``clk``
        pin. Output stage 2 is at the east edge, so the path is clock-to-Q and a short wire.
      - sign-off timing with the budgets at the mean arrival
-     - open
+     - open: top port paths miss (run 016)
    * - S3
      - serious
      - A snapshot requested just after ``hresetn`` could complete on the previous acknowledge, still
