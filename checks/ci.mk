@@ -28,7 +28,7 @@ ci-function-$(1):
 
 ci-checks-$(1): ci-early-$(1) ci-targets-$(1) ci-slack-$(1) $(1)-equiv
 
-ci-early-$(1): $(BUILD)/$(1)/$(call ci_last,$(1)).odb
+ci-early-$(1): $(BUILD)/$(1)/$(call ci_last,$(1)).odb $($(1)_LEFS) $($(1)_LIBS_SS) $($(1)_LIBS_TT) $($(1)_LIBS_FF)
 	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/$(call ci_last,$(1)).def --out $(CI_OUT)/early_$(1)
 
 ci-targets-$(1): $(BUILD)/$(1)/$(call ci_last,$(1)).odb
