@@ -31,8 +31,8 @@ another run; the top's whole sign-off run was made on run 014's layout (commit 3
 | outline (routed) | tile 1:2 | 62.1 x 124.2 um, 7,712.8 um2 | 176.256 x 562.41 um, 99,128 um2 | sign-off, floorplan |
 | channels between tiles | <= 12 um | | 11.82 um between columns, 11.736 um between rows | floorplan |
 | scan chains | 8 a level, within 5% | 8 of 522 to 523 flops | 8 of 1,525 to 1,526 flops | floorplan check |
-| static drop, functional | 0.8% tile, 1.6% top | 0.388% at 29.1 mW | passes sign-off's ir on run 014; grid only 1.64% VDD, 1.76% VSS at 1.25 x planned power (run 015) | sign-off, grid-only run |
-| static drop, shift | 0.8% tile, 1.6% top | 0.104% at 9.96 mW | not run | `signoff/ldpc_tile-shift.toml` |
+| static drop, functional | 0.8% tile, 1.6% top | 0.388% at 29.1 mW | 1.214% at 277.8 mW (run 017) | sign-off, [doc/power.rst](doc/power.rst) |
+| static drop, shift | 0.8% tile, 1.6% top | 0.104% at 9.96 mW | 1.186% at 253.4 mW (tiles at their functional power) | `signoff/LEVEL-shift.toml` |
 | router markers | 0 | 0 | 20 (M6 at the tiles' east-edge pins) | flow |
 | cells | 36,000 a tile, 29,000 top, 317,000 in all | 25,058 synthesized, 28,819 placed | 25,403 synthesized; 8 x 28,819 placed in the tiles | sign-off, synthesis |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF FAIL (run 014 layout), misses in `signoff/pending` | `signoff run` |
