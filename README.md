@@ -60,9 +60,8 @@ GDS, but it misses timing on its port paths and its whole sign-off run fails. Ev
 
 Closed: both benches with 100% line and branch coverage and mutants over the bars, equivalence of the
 tile's routed and the top's placed netlist, the floorplan and scan targets, routing layers, SLVT
-share, skew within the tile and across the hierarchy, the tile's static drop for both workloads, the
-top's grid-only drop, and, on the top, DRC, LVS, IR, power, gate-level simulation, structure and
-crossings. The scan shift simulation (`make scan-shift`: 91,859 scan_out bits and 136,863 flop states through
+share, skew within the tile and across the hierarchy, the static drop of both levels for both
+workloads, and, on the top, DRC, LVS, power, gate-level simulation, structure and crossings. The scan shift simulation (`make scan-shift`: 91,859 scan_out bits and 136,863 flop states through
 load, capture, unload and flush) and the four-state reset simulation (`make reset-four-state`) pass on
 the routed netlists of the tile (run 012) and the top (run 016).
 
