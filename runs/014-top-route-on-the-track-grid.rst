@@ -29,14 +29,14 @@ where two nets enter a band or a row of edge pins (capacity 1, usage 2, every su
 tracks). M6 now keeps its whole capacity: the margin there only narrowed the bands. A margin cut back
 by region outside the tiles left 210 tracks over at the tile edges, so it was dropped.
 
-==================================================  ========  ==========  ==========
-route                                                overflow  DR markers  DR time
-==================================================  ========  ==========  ==========
-tiles off grid                                       0         7,630       2 min 13 s
-tiles on the 0.192 um grid                           2         9           14 s
-pins off the M5 straps, M6 at full capacity          0         0           25 s
-same scripts, tile of run 012                        0         20          25 s
-==================================================  ========  ==========  ==========
+===========================================  ========  ==========  ==========
+route                                        overflow  DR markers  DR time
+===========================================  ========  ==========  ==========
+tiles off grid                               0         7,630       2 min 13 s
+tiles on the 0.192 um grid                   2         9           14 s
+pins off the M5 straps, M6 at full capacity  0         0           25 s
+same scripts, tile of run 012                0         20          25 s
+===========================================  ========  ==========  ==========
 
 The 20 markers left with the tile of run 012 are M6 metal spacing between a wire and the tile's
 obstruction at its edge, 2 or 3 a tile, on the east-edge pins (for tile 0 at y = 39.648, 47.136 and
