@@ -54,13 +54,13 @@ Result
 
 Extracted, one session for each mode and corner (``make ldpc_top-timing``):
 
-=======  ===================  ===================  ===================
-mode     SS WNS / TNS / hold  TT WNS / hold        FF WNS / hold
-=======  ===================  ===================  ===================
-func     -27.5 / -387.9 / +8.4  +80.6 / +4.9       +141.2 / +1.2
-shift    +385.8 / 0 / +18.6   +640.9 / +9.3        +756.7 / +1.6
-capture  -23.0 / -347.2 / +13.1  +92.3 / +8.2      +145.0 / +1.2
-=======  ===================  ===================  ===================
+=======  ======================  =============  =============
+mode     SS WNS / TNS / hold     TT WNS / hold  FF WNS / hold
+=======  ======================  =============  =============
+func     -27.5 / -387.9 / +8.4   +80.6 / +4.9   +141.2 / +1.2
+shift    +385.8 / 0 / +18.6      +640.9 / +9.3  +756.7 / +1.6
+capture  -23.0 / -347.2 / +13.1  +92.3 / +8.2   +145.0 / +1.2
+=======  ======================  =============  =============
 
 The SS misses are port paths: a stage-1 gate copy's enable (-27.5 ps), ``valid_q`` behind
 ``fr_valid`` (-23.0 ps), tile 2 to output stage 1 (-21.9 ps) and ``fr_data`` bits with their delay
