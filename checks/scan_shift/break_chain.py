@@ -10,7 +10,7 @@ from pathlib import Path
 def chain_instance(chains, chain, position):
     for line in Path(chains).read_text().splitlines():
         fields = line.split()
-        if len(fields) == 3 and not line.startswith("#") and fields[:2] == [str(chain), str(position)]:
+        if len(fields) >= 3 and not line.startswith("#") and fields[:2] == [str(chain), str(position)]:
             return fields[2].replace("\\", "")
     sys.exit(f"break_chain: no position {position} in chain {chain} of {chains}")
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift check: stimulus and probes from the chain files, then every unloaded and probed bit against them."""
+"""Scan shift check: stimulus and probes from the chain order files, then every unloaded and probed bit against them."""
 
 import argparse
 import json
@@ -10,46 +10,79 @@ from collections import deque
 from pathlib import Path
 
 PATHS = 8
-TILE_ORDER = (0, 4, 1, 5, 2, 6, 3, 7)
 INSTANCE = re.compile(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.MULTILINE)
+ORDER_FIELDS = ("chain", "position", "instance", "cell", "clock", "inverted")
+PATH_FIELDS = ("path", "step", "instance", "cell", "chain", "clock", "flops", "latches", "length", "inverted")
 SHOWN_MISMATCHES = 4
 PROBES_PER_TASK = 2048
 
 
-# NETLISTS AND CHAINS
+# NETLISTS AND CHAIN ORDER FILES
 def netlist_cells(path):
     """Instance name to cell name, for the first module of a flat netlist."""
     return {instance.lstrip("\\"): cell for cell, instance in INSTANCE.findall(Path(path).read_text())}
 
 
-def read_chains(path, cells):
-    """Flops of each chain in order, with its lockup latch checked and left out."""
-    rows = {}
+def read_rows(path, fields, key):
+    """Rows of a chain order or scan path file, grouped by their first field and sorted by their second."""
+    groups = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
-        fields = line.split()
-        if len(fields) != 3:
-            sys.exit(f"{path}:{number}: expected chain, position and instance")
-        rows.setdefault(int(fields[0]), []).append((int(fields[1]), fields[2].replace("\\", "")))
-    if sorted(rows) != list(range(PATHS)):
-        sys.exit(f"{path}: chains {sorted(rows)}, expected 0 to {PATHS - 1}")
+        values = line.split()
+        if len(values) != len(fields):
+            sys.exit(f"{path}:{number}: expected {' '.join(fields)}")
+        row = dict(zip(fields, values))
+        try:
+            index = (int(row[fields[0]]), int(row[fields[1]]))
+            if row["inverted"] not in ("0", "1"):
+                raise ValueError
+        except ValueError:
+            sys.exit(f"{path}:{number}: unparsed line {line!r}")
+        groups.setdefault(index[0], []).append((index[1], row))
+    if sorted(groups) != list(range(PATHS)):
+        sys.exit(f"{path}: {key}s {sorted(groups)}, expected 0 to {PATHS - 1}")
+    ordered = {}
+    for group, entries in groups.items():
+        entries.sort(key=lambda entry: entry[0])
+        if [index for index, _ in entries] != list(range(len(entries))):
+            sys.exit(f"{path}: {key} {group} has gaps or repeats in its {fields[1]}s")
+        ordered[group] = [row for _, row in entries]
+    return ordered
 
+
+class Chain:
+    """One chain as its order file gives it: the flops with the sense in which each holds the bit at
+    the chain's input, and the sense at its end."""
+
+    def __init__(self, flops, senses, end, end_sense):
+        self.flops = flops
+        self.senses = senses
+        self.end = end
+        self.end_sense = end_sense
+
+
+def read_order(path, cells):
+    """Every chain of a level, its scan flops in order and its lockup latch checked and left out."""
     chains = []
-    for chain in range(PATHS):
-        entries = sorted(rows[chain])
-        if [position for position, _ in entries] != list(range(len(entries))):
-            sys.exit(f"{path}: chain {chain} has gaps or repeats in its positions")
-        kinds = []
-        for _, instance in entries:
-            cell = cells.get(instance)
+    for chain, rows in sorted(read_rows(path, ORDER_FIELDS, "chain").items()):
+        *elements, end = rows
+        if not elements:
+            sys.exit(f"{path}: chain {chain} has no elements")
+        for row in elements:
+            cell = cells.get(row["instance"])
             if cell is None:
-                sys.exit(f"{path}: chain {chain}: {instance} is not in the netlist")
-            kinds.append("flop" if cell.startswith("SDF") else "latch" if cell.startswith("DLL") else cell)
+                sys.exit(f"{path}: chain {chain}: {row['instance']} is not in the netlist")
+            if cell != row["cell"]:
+                sys.exit(f"{path}: chain {chain}: {row['instance']} is {cell} in the netlist, not {row['cell']}")
+        kinds = ["flop" if row["cell"].startswith("SDF") else "latch" if row["cell"].startswith("DLL") else row["cell"]
+                 for row in elements]
         if kinds[-1] != "latch" or any(kind != "flop" for kind in kinds[:-1]):
-            odd = [f"{instance} ({kind})" for (_, instance), kind in zip(entries, kinds) if kind != "flop"]
+            odd = [f"{row['instance']} ({kind})" for row, kind in zip(elements, kinds) if kind != "flop"]
             sys.exit(f"{path}: chain {chain} must be scan flops ending in one lockup latch: {', '.join(odd)}")
-        chains.append([instance for _, instance in entries[:-1]])
+        flops = elements[:-1]
+        chains.append(Chain([row["instance"] for row in flops], [int(row["inverted"]) for row in flops],
+                            end["instance"], int(end["inverted"])))
     return chains
 
 
@@ -58,21 +91,60 @@ def escaped(name):
 
 
 # PREPARE
+def tile_paths(arguments):
+    """Each tile chain alone, from the tile's scan_in to its scan_out."""
+    chains = read_order(arguments.tile_order, netlist_cells(arguments.tile_netlist))
+    for index, chain in enumerate(chains):
+        if chain.end != f"scan_out[{index}]":
+            sys.exit(f"{arguments.tile_order}: chain {index} ends at {chain.end}, not at scan_out[{index}]")
+    return [{"flops": [("dut", flop) for flop in chain.flops], "senses": chain.senses,
+             "out_sense": chain.end_sense, "retimed": False} for chain in chains]
+
+
+def top_paths(arguments):
+    """Each path as the scan path file lists it: the top chain, the tile chains and a retiming flop."""
+    tile_chains = read_order(arguments.tile_order, netlist_cells(arguments.tile_netlist))
+    top_chains = read_order(arguments.top_order, netlist_cells(arguments.top_netlist))
+    paths = []
+    for index, rows in sorted(read_rows(arguments.paths, PATH_FIELDS, "path").items()):
+        where = f"{arguments.paths}: path {index}"
+        first, *segments, last = rows
+        if first["instance"] != f"scan_in[{index}]" or last["instance"] != f"scan_out[{index}]":
+            sys.exit(f"{where} runs from {first['instance']} to {last['instance']}")
+        path = {"flops": [], "senses": [], "out_sense": int(last["inverted"]), "retimed": False}
+        length = 0
+        for row in segments:
+            if path["retimed"]:
+                sys.exit(f"{where}: {row['instance']} follows the retiming flop")
+            if row["chain"] == "-":
+                if int(row["flops"]) != 1:
+                    sys.exit(f"{where}: {row['instance']} is listed with {row['flops']} flops")
+                path["retimed"] = True
+                length += 1
+            else:
+                top = row["instance"] == row["cell"]
+                chain = (top_chains if top else tile_chains)[int(row["chain"])]
+                if int(row["flops"]) != len(chain.flops):
+                    sys.exit(f"{where}: {row['instance']} chain {row['chain']} has {row['flops']} flops here "
+                             f"and {len(chain.flops)} in its chain order")
+                scope = "dut" if top else f"dut.{escaped(row['instance'])}"
+                entry = int(row["inverted"]) ^ chain.end_sense
+                path["flops"] += [(scope, flop) for flop in chain.flops]
+                path["senses"] += [entry ^ sense for sense in chain.senses]
+                length += len(chain.flops)
+            if int(row["length"]) != length:
+                sys.exit(f"{where}: length {row['length']} at {row['instance']}, its chains add up to {length}")
+        if int(last["length"]) != length:
+            sys.exit(f"{where}: length {last['length']} at scan_out, its chains add up to {length}")
+        paths.append(path)
+    return paths
+
+
 def prepare(arguments):
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    tile_chains = read_chains(arguments.tile_chains, netlist_cells(arguments.tile_netlist))
-    if arguments.mode == "tile":
-        paths = [[("dut", instance) for instance in chain] for chain in tile_chains]
-    else:
-        top_chains = read_chains(arguments.top_chains, netlist_cells(arguments.top_netlist))
-        paths = []
-        for chain in range(PATHS):
-            path = [("dut", instance) for instance in top_chains[chain]]
-            for tile in TILE_ORDER:
-                scope = f"dut.{escaped(f'slice[{tile}].u_tile')}"
-                path += [(scope, instance) for instance in tile_chains[chain]]
-            paths.append(path)
+    setups = tile_paths(arguments) if arguments.mode == "tile" else top_paths(arguments)
+    paths = [setup["flops"] for setup in setups]
 
     flops = sum(len(path) for path in paths)
     longest = max(len(path) for path in paths)
@@ -109,8 +181,10 @@ def prepare(arguments):
     (out / "stream.memh").write_text("".join(f"{value:02x}\n" for value in stream))
     (out / "paths.json").write_text(json.dumps({
         "mode": arguments.mode, "pulses": arguments.pulses, "phase_cycles": phase_cycles,
-        "paths": [[f"{scope}.{instance}" for scope, instance in path] for path in paths]}))
-    lengths = " ".join(str(len(path)) for path in paths)
+        "paths": [[f"{scope}.{instance}" for scope, instance in path] for path in paths],
+        "senses": [setup["senses"] for setup in setups], "out_senses": [setup["out_sense"] for setup in setups],
+        "retimed": [setup["retimed"] for setup in setups]}))
+    lengths = " ".join(str(len(path) + setup["retimed"]) for path, setup in zip(paths, setups))
     print(f"scan_patterns: {arguments.mode} mode, {flops} chain flops, path lengths {lengths}, "
           f"{phase_cycles} cycles per shift phase")
 
@@ -121,29 +195,30 @@ def flip(bit, mask):
 
 
 class Path_model:
-    """One scan path at cycle level, with None for an unknown bit. Each scan flop inverts (SI to QN),
-    so the flop at position k holds QN = v[k] ^ (k odd), where v is a plain shift register fed with
-    the inverted scan input."""
+    """One scan path at cycle level, with None for an unknown bit. v is a plain shift register of the
+    scan input, and the flop at position k holds QN = v[k] ^ senses[k], the sense given by the chain
+    order files (each scan flop inverts, SI to QN). scan_out shows the last bit in out_sense."""
 
-    def __init__(self, length, retimed):
-        self.length = length
+    def __init__(self, senses, out_sense, retimed):
+        self.senses = senses
+        self.out_sense = out_sense
         self.retimed = retimed
-        self.values = deque([None] * length)
+        self.values = deque([None] * len(senses))
         self.retime = None
 
     def set_states(self, states):
-        self.values = deque(flip(bit, k & 1) for k, bit in enumerate(states))
+        self.values = deque(flip(bit, sense) for bit, sense in zip(states, self.senses))
 
     def states(self):
-        return [flip(bit, k & 1) for k, bit in enumerate(self.values)]
+        return [flip(bit, sense) for bit, sense in zip(self.values, self.senses)]
 
     def last(self):
-        return flip(self.values[-1], (self.length - 1) & 1)
+        return flip(self.values[-1], self.out_sense)
 
     def shift(self, scan_in):
         """One shift cycle; returns scan_out at the end of the cycle."""
         before = self.last()
-        self.values.appendleft(scan_in ^ 1)
+        self.values.appendleft(scan_in)
         self.values.pop()
         if self.retimed:
             self.retime = before
@@ -155,12 +230,12 @@ def compare(arguments):
     out = Path(arguments.out)
     setup = json.loads((out / "paths.json").read_text())
     paths = setup["paths"]
-    retimed = setup["mode"] == "top"
     offsets = [0]
     for path in paths:
         offsets.append(offsets[-1] + len(path))
     stream = [int(line, 16) for line in (out / "stream.memh").read_text().split()]
-    models = [Path_model(len(path), retimed) for path in paths]
+    models = [Path_model(senses, out_sense, retimed)
+              for senses, out_sense, retimed in zip(setup["senses"], setup["out_senses"], setup["retimed"])]
 
     failures = {}
     counts = {"out": 0, "probe": 0, "capture": 0, "clocked": 0}
@@ -220,7 +295,7 @@ def compare(arguments):
                 if bad:
                     names = ", ".join(f"{k} {paths[p][k]}" for k in bad[:3])
                     fail(f"flops after {fields[1]}", f"path {p} has {len(bad)} flops that did not capture as expected, first {names}")
-                if retimed:
+                if model.retimed:
                     model.retime = model.last()
                 model.set_states(probed[p])
         elif kind == "d":
@@ -232,7 +307,7 @@ def compare(arguments):
         elif kind == "out" and fields[1] == "capture":
             value = bits_of(fields[3])
             for p, model in enumerate(models):
-                want = model.retime if retimed else model.last()
+                want = model.retime if model.retimed else model.last()
                 counts["out"] += 1
                 if want is None or value[p] != want:
                     fail("scan_out after capture", f"scan_out[{p}] is {show(value[p])}, expected {show(want)}")
@@ -275,9 +350,10 @@ def main():
     setup = commands.add_parser("prepare")
     setup.add_argument("--mode", choices=("tile", "top"), required=True)
     setup.add_argument("--tile-netlist", required=True)
-    setup.add_argument("--tile-chains", required=True)
+    setup.add_argument("--tile-order", required=True)
     setup.add_argument("--top-netlist")
-    setup.add_argument("--top-chains")
+    setup.add_argument("--top-order")
+    setup.add_argument("--paths")
     setup.add_argument("--pulses", type=int, default=1)
     setup.add_argument("--extra-cycles", type=int, default=16)
     setup.add_argument("--seed", type=int, default=1)
@@ -286,8 +362,8 @@ def main():
     check.add_argument("--out", required=True)
     arguments = parser.parse_args()
     if arguments.command == "prepare":
-        if arguments.mode == "top" and not (arguments.top_netlist and arguments.top_chains):
-            parser.error("top mode needs --top-netlist and --top-chains")
+        if arguments.mode == "top" and not (arguments.top_netlist and arguments.top_order and arguments.paths):
+            parser.error("top mode needs --top-netlist, --top-order and --paths")
         prepare(arguments)
         return 0
     return compare(arguments)
