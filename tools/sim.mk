@@ -4,7 +4,8 @@ SIM_RUN = $(SIM_TOOL) sim -nospecify
 
 # Gate-level checks of the scan paths and of the reset, on both levels' netlists together. Each
 # level's netlist is written from the stage in SIM_STAGE_<level> (its last by default) into
-# build/checks/netlists; any other netlist can be given in SIM_TILE_NETLIST and SIM_TOP_NETLIST.
+# build/checks/netlists; any other netlist can be given in SIM_TILE_NETLIST and SIM_TOP_NETLIST. The
+# scan shift check takes its chains and paths from the chain order files (mk/scan_order.mk).
 SIM_OUT = $(BUILD)/checks
 SIM_STAGE_ldpc_tile = $(lastword $(ldpc_tile_STAGES))
 SIM_STAGE_ldpc_top = $(lastword $(ldpc_top_STAGES))
@@ -12,6 +13,9 @@ SIM_TILE_NETLIST = $(SIM_OUT)/netlists/$(SIM_STAGE_ldpc_tile)/ldpc_tile.v
 SIM_TOP_NETLIST = $(SIM_OUT)/netlists/$(SIM_STAGE_ldpc_top)/ldpc_top.v
 SCAN_TILE_CHAINS = $(BUILD)/ldpc_tile/scan_chains.txt
 SCAN_TOP_CHAINS = $(BUILD)/ldpc_top/scan_chains.txt
+SCAN_TILE_ORDER = $(BUILD)/ldpc_tile/chain_order.txt
+SCAN_TOP_ORDER = $(BUILD)/ldpc_top/chain_order.txt
+SCAN_PATHS = $(BUILD)/ldpc_top/scan_paths.txt
 SIM_SEED = 1
 SCAN_CAPTURE_PULSES = 1
 SCAN_WORK = $(SIM_OUT)/scan_shift
@@ -37,16 +41,17 @@ RESET_FAULT_NET = rst_n
 # Prerequisites that name the levels' stages are expanded when make reaches the rule, as in equiv.mk.
 .PHONY: scan-shift scan-shift-tile scan-shift-fault reset-four-state reset-four-state-fault
 
-scan-shift: $$(SIM_TILE_NETLIST) $$(SIM_TOP_NETLIST) $(SCAN_SCRIPTS) $(SCAN_HAND_MODELS)
+scan-shift: $$(SIM_TILE_NETLIST) $$(SIM_TOP_NETLIST) $$(SCAN_TILE_ORDER) $$(SCAN_TOP_ORDER) $$(SCAN_PATHS) \
+		$(SCAN_SCRIPTS) $(SCAN_HAND_MODELS)
 	$(call scan_run,top,$(SCAN_WORK),$(SIM_TILE_NETLIST),$(SIM_TOP_NETLIST))
 
-scan-shift-tile: $$(SIM_TILE_NETLIST) $(SCAN_SCRIPTS) $(SCAN_HAND_MODELS)
+scan-shift-tile: $$(SIM_TILE_NETLIST) $$(SCAN_TILE_ORDER) $(SCAN_SCRIPTS) $(SCAN_HAND_MODELS)
 	$(call scan_run,tile,$(SCAN_TILE_WORK),$(SIM_TILE_NETLIST))
 
 # Passes only if the check fails on the broken chain.
-scan-shift-fault: $$(SIM_TILE_NETLIST) $(SCAN_SCRIPTS) $(SCAN_HAND_MODELS)
+scan-shift-fault: $$(SIM_TILE_NETLIST) $$(SCAN_TILE_ORDER) $(SCAN_SCRIPTS) $(SCAN_HAND_MODELS)
 	@mkdir -p $(SIM_OUT)/scan_shift_fault
-	@python3 checks/scan_shift/break_chain.py --netlist $(SIM_TILE_NETLIST) --chains $(SCAN_TILE_CHAINS) \
+	@python3 checks/scan_shift/break_chain.py --netlist $(SIM_TILE_NETLIST) --chains $(SCAN_TILE_ORDER) \
 	  --chain 0 --positions $(SCAN_FAULT_POSITIONS) --output $(SIM_OUT)/scan_shift_fault/ldpc_tile_broken.v
 	@if $(MAKE) --no-print-directory scan-shift-tile SIM_TILE_NETLIST=$(SIM_OUT)/scan_shift_fault/ldpc_tile_broken.v \
 	  SCAN_TILE_WORK=$(SIM_OUT)/scan_shift_fault > $(SIM_OUT)/scan_shift_fault/make.log 2>&1; then \
@@ -100,8 +105,8 @@ define scan_run
 	@start=$$EPOCHREALTIME; \
 	python3 checks/scan_shift/cell_models.py --lib $(call corner_libs,SS) --netlist $(3) $(4) \
 	  --hand $(SCAN_HAND_MODELS) --output $(2)/cells.sv > $(2)/scan.log; \
-	python3 checks/scan_shift/scan_patterns.py prepare --mode $(1) --tile-netlist $(3) --tile-chains $(SCAN_TILE_CHAINS) \
-	  $(if $(4),--top-netlist $(4) --top-chains $(SCAN_TOP_CHAINS)) --pulses $(SCAN_CAPTURE_PULSES) --seed $(SIM_SEED) --out $(2) | tee -a $(2)/scan.log; \
+	python3 checks/scan_shift/scan_patterns.py prepare --mode $(1) --tile-netlist $(3) --tile-order $(SCAN_TILE_ORDER) \
+	  $(if $(4),--top-netlist $(4) --top-order $(SCAN_TOP_ORDER) --paths $(SCAN_PATHS)) --pulses $(SCAN_CAPTURE_PULSES) --seed $(SIM_SEED) --out $(2) | tee -a $(2)/scan.log; \
 	$(SIM_RUN) --top scan_shift_tb $(if $(filter tile,$(1)),-DTILE_MODE) -I$(2) rtl/ldpc_code_pkg.sv $(2)/cells.sv \
 	  $(SCAN_HAND_MODELS) $(3) $(4) checks/scan_shift/scan_shift_tb.sv +stream=$(2)/stream.memh +dump=$(2)/dump.txt \
 	  +seed=$(SIM_SEED) >> $(2)/scan.log 2>&1 || { tail -5 $(2)/scan.log; exit 1; }; \
