@@ -59,7 +59,7 @@ ci-docs:
 # Each own check must fail on a bad input: a chain with two links swapped, negative setup and hold
 # slack without a pending row, and netlists with an inverter turned into a buffer or, at the top, a
 # clock gate copy's enable tied high.
-ci-selftest: $(BUILD)/ldpc_tile/$(call ci_last,ldpc_tile).odb ldpc_tile-equiv-fault ldpc_top-equiv-fault
+ci-selftest: $(BUILD)/ldpc_tile/$(call ci_last,ldpc_tile).odb ldpc_tile-equiv-fault ldpc_top-equiv-fault chain-order-fault
 	@mkdir -p $(CI_OUT)/selftest
 	awk '!/^#/ && $$1 == 0 && $$2 == 1 { first = $$0; next } !/^#/ && $$1 == 0 && $$2 == 2 { print; print first; next } { print }' \
 	  $(BUILD)/ldpc_tile/scan_chains.txt > $(CI_OUT)/selftest/swapped_chains.txt
