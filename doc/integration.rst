@@ -172,6 +172,49 @@ Test mode
 - Both resets are applied before returning to function.
 
 
+Chain order
+===========
+
+The chain order is written from each level's final database by following the wiring from every
+``scan_in`` port (``make chain-order``). ``build/ldpc_tile/chain_order.txt`` and
+``build/ldpc_top/chain_order.txt`` list each level's chains, and ``build/ldpc_top/scan_paths.txt``
+lists the eight paths through both levels as a tester sees them. The files are text, one row per
+element, with ``#`` before comment lines.
+
+A chain order row holds chain, position, instance, cell, clock and inverted. The positions run from
+0 at the chain's scan input through its scan flops to its lockup latch, and the last row of a chain
+names where it ends: the tile's ``scan_out[i]`` port, or at the top the tile pin
+``slice[0].u_tile/scan_in[i]``. The clock is the port that clocks the element in shift mode (``clk``
+in the tile, a shift phase at the top). Inverted is 1 where the element holds the bit of the chain's
+scan input inverted, which alternates along a chain because every scan flop inverts.
+
+A scan path row holds path, step, instance, cell, chain, clock, flops, latches, length and inverted.
+Step 0 is ``scan_in[i]``, then come the top's chain, the tile chains and the retiming flop, and the
+last step is ``scan_out[i]``. Flops and latches count the element's own, length counts the shift
+cycles from ``scan_in[i]`` up to and including the element, and inverted is as above. The row of
+``scan_out[i]`` therefore gives the path's length and whether ``scan_out[i]`` shows ``scan_in[i]``
+inverted. The lockup latches add no cycle.
+
+Along every path the order is the top's chain i on phase 0, chain i of tiles 0 and 4 (phase 0), 1
+and 5 (phase 1), 2 and 6 (phase 2), 3 and 7 (phase 3), and the retiming flop on phase 3. The paths
+of the run 032 layouts, in flops, are:
+
+====  =========  ===========  =======  ======  ============
+path  top chain  each tile    retime   length  ``scan_out``
+====  =========  ===========  =======  ======  ============
+0     1,525      522          1        5,702   inverted
+1     1,526      522          1        5,703   as shifted in
+2     1,525      522          1        5,702   inverted
+3     1,526      522          1        5,703   as shifted in
+4     1,526      522          1        5,703   as shifted in
+5     1,525      522          1        5,702   inverted
+6     1,526      522          1        5,703   as shifted in
+7     1,526      523          1        5,711   as shifted in
+====  =========  ===========  =======  ======  ============
+
+Each path also holds 9 lockup latches, one behind the top's chain and one in every tile.
+
+
 What the chip provides
 ======================
 

@@ -137,6 +137,30 @@ clock-domain crossings. The scan shift simulation covers the chains. Each proof 
 netlist with an inverter turned into a buffer, and at the top also on one with a gate copy's enable
 tied high.
 
+Scan shift
+==========
+
+``make scan-shift`` simulates the routed netlists of both levels together: a load through every path
+with the four shift phases, one capture pulse, an unload and a flush, with random ``scan_in``. It
+compares every ``scan_out`` bit, and the state of every chain flop after each step, with a cycle model
+of the paths. ``make scan-shift-tile`` does the same for one tile on its own pins. The model takes
+every chain, the order of the tiles along each path, the retiming flop and the sense of each flop
+from the chain order files (*Integration notes*, section Chain order), which are written from the
+same final databases as the netlists. A file whose cells differ from the netlist's, or whose path
+lengths do not add up, is refused.
+
+Two fault targets show the check failing. ``scan-shift-fault`` swaps the scan inputs of two flops of
+tile chain 0 in the netlist. ``chain-order-fault`` gives the tile check a chain order with two flops
+of chain 0 swapped and one with a flop of chain 0 left out, and CI runs it in its self-test.
+
+=========================  ===========  ==============  =========  ======
+run on run 032's layouts   chain flops  path lengths    result     time
+=========================  ===========  ==============  =========  ======
+``scan-shift``             45,621       5,702 to 5,711  PASS       66 s
+``scan-shift-tile``        4,177        522 to 523      PASS       4 s
+``chain-order-fault``      4,177        522 to 523      both fail  11 s
+=========================  ===========  ==============  =========  ======
+
 Timing exceptions
 =================
 
