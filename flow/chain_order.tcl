@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
+set start [clock milliseconds]
 read_db [file join $flow_build $flow_input.odb]
 set block [ord::get_db_block]
 set design [$block getName]
-set start [clock milliseconds]
 
 # The database escapes brackets in instance names; the files give them as the netlist does.
 proc plain {name} {
