@@ -38,6 +38,9 @@ CELL_LEFS := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag
 CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
+# The extractor that sign-off uses, for the parasitics of the routed stages.
+EXTRACT_RUN := openroad -no_splash -no_init -exit
+
 # Python with KLayout's module, for the GDS merge.
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -73,7 +76,7 @@ stage_name = $(shell echo '$(1)' | sed 's/^[0-9_]*//')
 stage_script = $(firstword $(wildcard flow/$($(1)_DIR)/$(2).tcl) flow/$(2).tcl)
 previous = $(word $(call index_of,$(2),$($(1)_STAGES)),1_synth $($(1)_STAGES))
 index_of = $(shell n=0; for word in $(2); do n=$$((n + 1)); if [ "$$word" = "$(1)" ]; then echo $$n; fi; done)
-FLOW_COMMON := flow/common.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+FLOW_COMMON := flow/common.tcl flow/extract.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
 HASH_TEXT_COMMON := $(TOOL_VERSIONS) | $(SYNTH_RUN) | $(PNR_RUN) | $(THREADS) | $(VT_FLAVOURS) | $(DONT_USE)
 
 # $(1): level
@@ -86,7 +89,8 @@ $(1)_ENV = FLOW_LEVEL=$(1) FLOW_BUILD=$$($(1)_OUT) FLOW_DIR=flow/$$($(1)_DIR) \
 	FLOW_LIBS_SS='$$(call corner_libs,SS) $$($(1)_LIBS_SS)' \
 	FLOW_LIBS_TT='$$(call corner_libs,TT) $$($(1)_LIBS_TT)' \
 	FLOW_LIBS_FF='$$(call corner_libs,FF) $$($(1)_LIBS_FF)' \
-	FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR)
+	FLOW_THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	FLOW_EXTRACT_RUN='$(EXTRACT_RUN)'
 
 $(1)_IMAGES := $$(or $$($(1)_IMAGE_SOURCE),$$($(1)_VIEW_SOURCE))
 $(1)_FINAL := $$($(1)_OUT)/$$($(1)_VIEW_SOURCE)

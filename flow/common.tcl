@@ -1,4 +1,5 @@
 # SESSION
+set flow_script_dir [file dirname [file normalize [info script]]]
 set flow_level $::env(FLOW_LEVEL)
 set flow_build $::env(FLOW_BUILD)
 set flow_input $::env(FLOW_INPUT)
@@ -74,6 +75,22 @@ proc save_stage {} {
     global_connect
     write_db [file join $::flow_build $::flow_output.odb]
     write_def [file join $::flow_build $::flow_output.def]
+}
+
+# PARASITICS
+# The saved stage's wires are extracted by the sign-off extractor in a session of its own, since the
+# router's own extraction read hold at the fast corner 4.4 ps and setup at the slow one 7.9 ps better
+# than sign-off on the same layout (run 033). The result is read back for the stage's reports.
+proc extract_stage {} {
+    set spef [file join $::flow_build $::flow_output.spef]
+    set ::env(EXTRACT_DEF) [file join $::flow_build $::flow_output.def]
+    set ::env(EXTRACT_SPEF) $spef
+    file delete $spef
+    exec {*}$::env(FLOW_EXTRACT_RUN) [file join $::flow_script_dir extract.tcl] >@ stdout 2>@ stderr
+    if {![file exists $spef]} {
+        error "no parasitics written for $::flow_output"
+    }
+    return $spef
 }
 
 # REPAIR

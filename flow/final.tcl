@@ -15,9 +15,7 @@ save_stage
 
 # PARASITICS
 # One extraction serves every corner, since the kit has one set of rules.
-set spef [file join $flow_build $flow_output.spef]
-extract_parasitics -ext_model_file [file join $flow_platform rcx_patterns.rules]
-write_spef $spef
+set spef [extract_stage]
 read_constraints $spef
 
 report_clock_skew -digits 1 > [file join $flow_reports $flow_output.skew.txt]

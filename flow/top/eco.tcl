@@ -205,9 +205,7 @@ check_placement
 save_stage
 
 # TIMING
-set spef [file join $flow_build $flow_output.spef]
-extract_parasitics -ext_model_file [file join $flow_platform rcx_patterns.rules]
-write_spef $spef
+set spef [extract_stage]
 read_spef $spef
 report_stage [dict merge [mode_figures] [dict create drc $violations antennas $antennas trim_steps $steps \
     hold_cells $hold_cells_added touched_nets $touched]]

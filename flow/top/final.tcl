@@ -18,9 +18,7 @@ save_stage
 
 # PARASITICS
 # One extraction serves every corner, since the kit has one set of rules.
-set spef [file join $flow_build $flow_output.spef]
-extract_parasitics -ext_model_file [file join $flow_platform rcx_patterns.rules]
-write_spef $spef
+set spef [extract_stage]
 
 # The constraints follow the extraction, so that the port budgets take the extracted tree's mean, as
 # sign-off reads them.

@@ -24,8 +24,6 @@ save_stage
 
 # TIMING
 # On extracted wires, after the database is saved, since extraction drops the router's patches.
-set spef [file join $flow_build $flow_output.spef]
-extract_parasitics -ext_model_file [file join $flow_platform rcx_patterns.rules]
-write_spef $spef
+set spef [extract_stage]
 read_spef $spef
 report_stage [dict merge [mode_figures] [dict create drc $violations antennas $antennas]]
