@@ -4,6 +4,7 @@ source [file join $::env(FLOW_DIR) hierarchy.tcl]
 source [file join $::env(FLOW_DIR) routing.tcl]
 
 load_modes [file join $flow_build $flow_input.spef]
+set hold_margin $eco_hold_margin
 set block [ord::get_db_block]
 set_top_routing
 report_stage [mode_figures] $flow_output.routed

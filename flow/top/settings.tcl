@@ -56,9 +56,12 @@ set band_layer_adjustment 0.0            ;# M6, see routing.tcl
 set route_slack_floor -50.0               ;# ps, worst setup slack at global route
 
 # ECO
-# Repair on the routed database's extraction, down to a setup margin. The stage reads both corners in
-# one session, and sign-off, with one corner a session, read a framer bit 4.1 ps worse (run 024).
-set eco_setup_margin 15.0                ;# ps
+# Repair on the routed database's extraction, down to a setup margin and up to a hold margin that
+# stand for sign-off's 5 ps. The stage's extraction is sign-off's, and the final timing read sign-off's
+# within 1.4 ps at SS setup and 0.2 ps at FF hold (run 033). The rest covers the nets that the stage
+# routes again after it has judged them on their estimates.
+set eco_setup_margin 8.0                 ;# ps
+set eco_hold_margin 7.0                  ;# ps
 # Fillers of both flavours, so that every gap takes the implant of the cells beside it.
 set filler_cells {}
 foreach flavour {R L} {
