@@ -167,6 +167,58 @@ set cells_before_hold [llength [$block getInsts]]
 hold_repair_top
 set hold_cells_added [expr {[llength [$block getInsts]] - $cells_before_hold}]
 
+# HOLD CELL RAISE
+# The smallest delay cell that hold repair can add takes about 33 ps at SS, more than some framer bits
+# have left above the setup margin. Where an endpoint still holds short of the margin, its delay cells
+# step up to the next slower one as long as its setup slack stays above the setup margin; a step that
+# breaks setup is taken back.
+set larger [dict create]
+dict for {from to} $smaller {
+    dict set larger $to $from
+}
+proc endpoint_setup {pin} {
+    set worst 1e9
+    foreach mode {func shift} {
+        set_mode $mode
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    set_mode func
+    return $worst
+}
+
+proc raise_hold_cells {} {
+    global larger eco_setup_margin hold_margin
+    set steps 0
+    set_mode func
+    foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 \
+            -endpoint_path_count 1] {
+        set endpoint [$path_end pin]
+        set cells [lsort -unique [lmap pin [[$path_end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            expr {[llength $cell] && [string match HB* [get_property $cell ref_name]] ? [get_full_name $cell] : [continue]}
+        }]]
+        foreach cell_name $cells {
+            set cell [get_cells $cell_name]
+            while {[endpoint_hold $endpoint] < $hold_margin} {
+                set master [get_property $cell ref_name]
+                if {![dict exists $larger $master]} break
+                replace_cell $cell [dict get $larger $master]
+                if {[endpoint_setup $endpoint] < $eco_setup_margin} {
+                    replace_cell $cell $master
+                    break
+                }
+                incr steps
+            }
+        }
+    }
+    return $steps
+}
+set raise_steps [raise_hold_cells]
+puts "hold cell raise: $raise_steps steps up"
+
 # Hold repair may have lengthened port paths again, so the trim has the last word.
 set last_steps [trim_hold_cells]
 puts "hold cell trim after repair: $last_steps steps down"
@@ -209,4 +261,4 @@ save_stage
 set spef [extract_stage]
 read_spef $spef
 report_stage [dict merge [mode_figures] [dict create drc $violations antennas $antennas trim_steps $steps \
-    hold_cells $hold_cells_added touched_nets $touched]]
+    raise_steps $raise_steps hold_cells $hold_cells_added touched_nets $touched]]
