@@ -28,6 +28,8 @@
     "top": "ldpc_tile_tb",
     "files": [
       "tb/ldpc_ref_pkg.sv",
+      "tb/ldpc_gate_pkg.sv",
+      "tb/ldpc_gate_monitor.sv",
       "tb/ldpc_tile_tb.sv"
     ],
     "inc": [],

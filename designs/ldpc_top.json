@@ -71,6 +71,8 @@
     "top": "ldpc_top_tb",
     "files": [
       "tb/ldpc_ref_pkg.sv",
+      "tb/ldpc_gate_pkg.sv",
+      "tb/ldpc_gate_monitor.sv",
       "tb/ldpc_top_tb.sv"
     ],
     "inc": [],
