@@ -33,9 +33,19 @@ SCAN_SCRIPTS = checks/scan_shift/scan_patterns.py checks/scan_shift/cell_models.
 SCAN_FAULT_POSITIONS = 10 20
 RESET_FAULT_NET = rst_n
 
+# Gate checks: both benches on the RTL, with a monitor bound into every clock gate cell of the kit,
+# which the sign-off runs of the benches may not do. Each fault in tests/cases/gate_faults changes a copy
+# of the RTL, and some run of its level's bench must fail on it.
+GATE_WORK = $(SIM_OUT)/gate_checks
+GATE_BIND = tb/ldpc_gate_bind.sv
+GATE_SCRIPTS = checks/gate_checks/run_benches.py $(GATE_BIND) tb/ldpc_gate_pkg.sv tb/ldpc_gate_monitor.sv
+GATE_FAULTS = $(basename $(notdir $(wildcard tests/cases/gate_faults/*.patch)))
+GATE_SIM = $(SIM_RUN) --timescale 1ns/1ps $$(for model in $(SIM_KIT_COPY)/*.v; do echo -v $$model; done) --top
+
 # TARGETS
 # Prerequisites that name the levels' stages are expanded when make reaches the rule, as in equiv.mk.
 .PHONY: scan-shift scan-shift-tile scan-shift-fault reset-four-state reset-four-state-fault
+.PHONY: gate-checks gate-checks-fault
 
 scan-shift: $$(SIM_TILE_NETLIST) $$(SIM_TOP_NETLIST) $(SCAN_SCRIPTS) $(SCAN_HAND_MODELS)
 	$(call scan_run,top,$(SCAN_WORK),$(SIM_TILE_NETLIST),$(SIM_TOP_NETLIST))
@@ -67,6 +77,32 @@ reset-four-state-fault: $$(SIM_TILE_NETLIST) $$(SIM_TOP_NETLIST) checks/reset_x/
 	  echo "reset-four-state-fault: the check passed a cut reset"; exit 1; fi
 	@grep "RESET X FAIL" $(SIM_OUT)/reset_x_fault/make.log
 	@echo "reset-four-state-fault: the cut reset was found"
+
+gate-checks: $$(SIM_KIT_COPY)/done $(GATE_SCRIPTS)
+	@mkdir -p $(GATE_WORK)
+	@start=$$EPOCHREALTIME; \
+	for level in $(SIM_LEVELS); do \
+	  python3 checks/gate_checks/run_benches.py --design designs/$$level.json --bind $(GATE_BIND) \
+	    --work $(GATE_WORK)/$$level -- $(GATE_SIM) > $(GATE_WORK)/$$level.log 2>&1 || \
+	    { cat $(GATE_WORK)/$$level.log; exit 1; }; \
+	  tail -1 $(GATE_WORK)/$$level.log; \
+	done; \
+	awk -v start=$$start -v end=$$EPOCHREALTIME 'BEGIN { printf "gate checks: %.0f s\n", end - start }'
+
+# Passes only if every fault is found. The level comes from the fault's name.
+gate-checks-fault: $$(SIM_KIT_COPY)/done $(GATE_SCRIPTS) $(wildcard tests/cases/gate_faults/*.patch)
+	@test -n "$(GATE_FAULTS)" || { echo "gate-checks-fault: no faults in tests/cases/gate_faults"; exit 1; }
+	@for fault in $(GATE_FAULTS); do \
+	  work=$(GATE_WORK)/fault_$$fault; \
+	  rm -rf $$work && mkdir -p $$work && cp -r rtl $$work/rtl; \
+	  patch -s -p1 -d $$work < tests/cases/gate_faults/$$fault.patch || \
+	    { echo "gate-checks-fault: $$fault does not apply"; exit 1; }; \
+	  python3 checks/gate_checks/run_benches.py --design designs/ldpc_$${fault%%_*}.json --bind $(GATE_BIND) \
+	    --rtl $$work/rtl --work $$work --expect-fail --label $$fault -- $(GATE_SIM) > $$work/runs.log 2>&1 || \
+	    { cat $$work/runs.log; echo "gate-checks-fault: the checks passed $$fault"; exit 1; }; \
+	  tail -1 $$work/runs.log; \
+	done
+	@echo "gate-checks-fault: every fault was found"
 
 # NETLISTS
 # Written by the router from a stage's database, as for equivalence, into a folder of their own:
