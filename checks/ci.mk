@@ -1,5 +1,5 @@
-# Continuous integration: the benches with mutants, the flow at full size as far as each level goes, the
-# early sign-off run, equivalence, and the floorplan, scan and slack targets.
+# Continuous integration: the benches with mutants, the benches' clock gate checks, the flow at full size
+# as far as each level goes, the early sign-off run, equivalence, and the floorplan, scan and slack targets.
 
 CI_OUT := $(BUILD)/ci
 SIGNOFF := signoff
@@ -13,7 +13,7 @@ ci_top_layer = $(shell python3 -c "import tomllib; print(tomllib.load(open('sign
 ci:
 	$(MAKE) -j 3 --output-sync=target $(foreach level,$(LEVELS),ci-function-$(level)) ci-flow
 	$(MAKE) -j 2 --output-sync=target $(foreach level,$(LEVELS),ci-checks-$(level))
-	$(MAKE) ci-selftest ci-docs exception-premises exception-premises-fault
+	$(MAKE) ci-selftest ci-docs exception-premises exception-premises-fault gate-checks gate-checks-fault
 	@echo "CI PASS"
 
 ci-function: $(foreach level,$(LEVELS),ci-function-$(level))

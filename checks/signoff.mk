@@ -12,7 +12,7 @@ signoff-levels: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SIGNOFF_OUT)/$(level) &&) true
 
 own-checks: $(foreach level,$(LEVELS),ci-targets-$(level)) ldpc_tile-skew flat-timing scan-shift reset-four-state \
-	exception-premises
+	exception-premises gate-checks
 
 # TILE SKEW
 # At every corner, from the extracted routed tile, over the registers' clock pins.
