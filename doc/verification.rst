@@ -64,7 +64,12 @@ Verilator with ``+period_ns=0.6779`` added.
    * - random (seeds 1, 2, 3)
      - all of the above mixed
 
-Figures from the sign-off command's runs at commit 866b14c:
+Both benches also fail when a parity output (``out_valid`` and ``out_parity`` at the tile,
+``lm_valid`` and ``lm_parity`` at the top) changes while ``clk`` is low, since every register loads
+on a rising edge.
+
+Figures from the sign-off command's runs at commit 866b14c. Its function checks at commit 7f2f665,
+with the checks of this note, gave the same coverage and mutant figures.
 
 .. list-table::
    :header-rows: 1
@@ -99,27 +104,162 @@ Figures from the sign-off command's runs at commit 866b14c:
      - 17 of 20
      - 14 of 20
 
+Clock gate checks
+=================
+
+Whether a clock gate opens on an idle cycle, how long a tile's clock runs after its ENABLE bit
+falls, and which phase reaches a tile's clock pin in shift show at no port. The checks below
+therefore look at the pins of the kit's gate cells (ICGx1_ASAP7_75t_R), which every gated register
+bank of both levels stands behind. The sign-off command fails a bench that reaches inside the design
+(its design check, item ``bench/inside``), so its runs of the benches bind nothing and print that
+they make no gate checks. ``make gate-checks`` runs every run of both benches on the RTL in the
+simulator with tb/ldpc_gate_bind.sv, which binds a monitor into each gate cell that records the
+edges at its clock pin and its gated clock. It takes about 16 s, and CI runs it. The cells are
+found by instance name, since the specification names the banks but not their instances.
+
+At the tile, the clock pin of each bank's gate rises once with every ``clk`` edge, its gated clock
+rises only with ``clk``, and it opens exactly at the edges that the gating table and the pipeline of
+*SC-LDPC encoder specification*, section Tile, give. A beat counts when it is taken into the
+running chain (or starts one) at an edge with ``rst_n`` high, and a later edge with ``rst_n`` low
+cancels what it would still load. With ``scan_en`` high every gate opens. After shifting, the gates
+are judged again from the next reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bank
+     - its gate opens for edge e when
+   * - input data
+     - ``in_valid`` is sampled high at e
+   * - rotated columns
+     - a beat was taken at e - 1
+   * - syndrome memory
+     - a beat was taken at e - 2, or the last beat of a block at e - 4 and no start beat at e - 3,
+       which would clear the block's fold
+   * - closure
+     - the last beat of a block was taken at e - 2
+   * - parity
+     - the last beat of a block was taken at e - 3
+   * - output
+     - the last beat of a block was taken at e - 4
+
+At the top, every gate cell on the core clock rises only with ``clk`` in function mode, at its clock
+pin and at its gated clock. A tile's clock pin, seen at the clock pins of the tile's six gate cells,
+follows *SC-LDPC encoder specification*, section Top. Its gate is open while the synchronised
+ENABLE bit is high, for the drain's 12 edges after the bit falls, and while the core reset is
+asserted, and closed otherwise. The bit may change at any of a few edges after the write
+(*Encoder interface*, section Feeding and ENABLE), so the bench requires:
+
+- open from the edge after the last one at which a rising bit may still be low;
+- open through the 12th edge after the first one at which a falling bit may be low, where the bit
+  was surely high before;
+- closed from the 13th edge after the last one at which a falling bit may still be high;
+- open from the edge after ``rst_n`` falls until two edges after it rises, which the synchroniser
+  takes.
+
+In shift, each tile's clock pin is ``shift_clk[k mod 4]`` after every phase step, rise for rise,
+and in capture it takes both ``clk`` pulses (*SC-LDPC encoder specification*, section Clocks and
+modes).
+
+The specification does not say what the drain counter does across a core reset. The bench leaves
+the 16 edges after a reset's release free unless the bit is surely high, and gives a fall near a
+reset no drain. The edges of the synchroniser's window are free too.
+
+``make gate-checks-fault`` (about 11 s, also in CI) applies each change in tests/cases/gate_faults
+to a copy of the RTL and passes only if some run of that level's bench fails on every one. Seven
+faults repeat sign-off survivors (next section). Two break the outputs' hold between edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - fault
+     - first run that fails, and its message
+   * - tile_fold_valid_stuck
+     - workload: syndrome memory gate is open at edge 5, where the gating table has it closed
+   * - tile_stage2_valid_stuck
+     - workload: the same
+   * - tile_output_between_edges
+     - workload: out_valid or out_parity changed while clk was low
+   * - top_drain_compare_stuck
+     - reset_ahb: tile 0: an edge at its clock pin, where its gate must be closed
+   * - top_drain_bit_inverted
+     - reset_ahb: tile 0: an edge at its clock pin, where its gate must be closed
+   * - top_drain_load_stuck
+     - reset_ahb: tile 0: no edge at its clock pin, where its gate must be open
+   * - top_parity_clock_inverted
+     - workload: the parity gate cell of tile 0: its clock pin rose 1 times, last at 1.217 ns,
+       against clk at 0.878 ns
+   * - top_shift_phase_inverted
+     - shift: tile 3: its clock pin is 1 after 0 rises in shift, where shift_clk3 is 0 after 0
+   * - top_output_between_edges
+     - workload: lm_valid or lm_parity changed while clk was low
+
 Surviving mutants
 =================
 
-Every survivor was read. None of them has a test that could catch it at the level's ports in a
-cycle-based simulation, for the reasons below. We changed neither the design nor the draw.
+The sign-off mutant check leaves eight survivors, the same before these checks (the runs behind
+run 032) and after them (commit 7f2f665). None of them changes a port in a zero-delay simulation,
+so the sign-off benches, which keep to the ports, cannot catch them. The gate checks fail on seven
+of them, applied as the faults above. A mutant sits in one instance. Its fault changes the module,
+so every tile, except the shift fault, which changes tile 3 alone. We changed neither the design nor
+the draw.
 
-- Tile, ``u_closure.fold_valid_q`` stuck at 1, and ``u_rotator_array.valid_q`` stuck at 1. Both only
-  open a clock gate. The coupled terms are steered by their own one-hot selects and the tree inputs
-  by their masks, both of which are zero on a cycle without a beat or a fold, so the extra edges
-  load the same value.
-- Top, the inverted clock of tile 1's parity gate. The parity register then loads half a cycle
-  early from a closure register that is already stable, which a zero-delay simulation cannot see.
-  Equivalence checks each register's clock edge and would fail such a netlist.
-- Top, tile 3's shift clock inverted at its mux. The RTL has no chains (they are stitched in the
-  layout), so only the scan shift simulation of the netlists can see a changed shift phase.
-- Top, three mutants of a drain counter (bits stuck or inverted). Each only lengthens the drain or
-  shortens it to no fewer than the 7 edges that the tile and output stages need; a longer drain only
-  keeps a tile's clock running.
-- Top, tile 6's ``running_q`` set by reset. The top never forwards a beat before a start, so the
-  tile's own rule of dropping beats before the first start is not visible at the top. The tile
-  bench catches this mutant at its level.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 43 35
+
+   * - survivor
+     - why no port shows it
+     - caught by
+   * - tile 93, ``u_closure.fold_valid_q`` stuck at 1
+     - it only opens the syndrome memory's gate. On a cycle without a beat or a fold the coupled
+       selects and the tree masks are zero, so the slots load their own value
+     - the syndrome memory's gate rule (tile_fold_valid_stuck)
+   * - tile 100, ``u_rotator_array.valid_q`` stuck at 1
+     - the same
+     - the same (tile_stage2_valid_stuck)
+   * - top 4, tile 1's ``drain_q[0]`` stuck at 1 where the drain counter is compared with zero
+     - the counter wraps and the gate stays open, closed one edge in 16, while the tile has no
+       work
+     - the tile clock pin's rule (top_drain_compare_stuck)
+   * - top 8, tile 3's shift clock inverted at its mux
+     - the RTL has no chains, so in shift the tile takes the same edges in the same order and
+       ``scan_out`` stays constant
+     - the shift phase of tile 3's clock pin (top_shift_phase_inverted)
+   * - top 11, tile 1's parity gate on the inverted clock
+     - the parity register loads half a cycle early from a closure register that is already
+       stable, and the output register still loads at rising edges
+     - the parity gate's clock pin rising with the falling edge of ``clk``
+       (top_parity_clock_inverted)
+   * - top 92, tile 7's ``drain_q[1]`` inverted
+     - the counter never settles and the gate stays open two cycles in three
+     - the tile clock pin's rule (top_drain_bit_inverted)
+   * - top 105, tile 6's ``running_q`` set by reset
+     - the top forwards a tile's beats only from a start, so no beat reaches a tile whose chain is
+       not running
+     - no check at the top can exist. The tile bench's reset run catches the same change at its
+       level (``out_valid is 1 where 0 is expected``)
+   * - top 110, tile 0's ``drain_next[0]`` stuck at 0 where the counter loads it
+     - the drain ends after 7 edges, which still cover the 2 input stages, the tile's latency and
+       the clearing of ``out_valid``
+     - the tile clock pin's rule (top_drain_load_stuck)
+
+The sign-off runs at commit 7f2f665 (``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants``, then ``--only gatesim``) pass design, bench, coverage, mutants
+and gatesim at both levels. Their mutant lines are the same as before:
+
+.. code-block:: text
+
+   tile  all 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+   tile  control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   top   all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+   top   control 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+Coverage stays at 100% of lines and branches (144 and 28 at the tile, 252 and 63 at the top), and
+the gate-level runs pass on the synthesized and final netlists (18 of 18 at the tile, 22 of 22 at
+the top).
 
 Equivalence
 ===========
