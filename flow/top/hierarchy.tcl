@@ -122,8 +122,7 @@ proc hierarchy_line {clock scene corner} {
 }
 
 # Mean arrival of clk at the top's registers at each of the session's corners, and a tile's offset
-# from its aim: its clock pin's arrival plus its insertion, less the mean and the tiles' lag. The worst
-# offset comes first.
+# from it: its clock pin's arrival plus its insertion, less the mean. The worst offset comes first.
 proc top_means {} {
     set means {}
     foreach corner $::flow_corners {
@@ -138,8 +137,7 @@ proc tile_offset {pin means} {
     set offsets {}
     foreach corner $::flow_corners {
         set time [mid_arrival $pin clk $corner]
-        set offset [expr {$time + [tile_insertion $corner [get_property $pin slew_max]] - [dict get $means $corner] \
-            - [dict get $::tile_register_lag $corner]}]
+        set offset [expr {$time + [tile_insertion $corner [get_property $pin slew_max]] - [dict get $means $corner]}]
         lappend offsets $offset
         set worst [expr {max($worst, abs($offset))}]
     }

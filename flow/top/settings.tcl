@@ -28,9 +28,6 @@ set clock_slew_target 60.0                 ;# ps at the slow corner
 set clock_gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set tile_balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set tile_balance_tolerance 6.0             ;# ps of tile register offset left alone
-# The tiles' registers lag the top's mean. At FF the parity paths out of the tiles then hold without
-# delay cells, and at SS the paths into the tiles, which bind there, gain setup (run 033).
-set tile_register_lag {SS 30.0 TT 20.0 FF 12.0}   ;# ps
 
 # REPAIR
 set repair_corners {SS FF}
