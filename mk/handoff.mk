@@ -88,3 +88,167 @@ $(HANDOFF_OUT)/ldpc_top/ldpc_top.lef: $(BUILD)/ldpc_top/views/ldpc_top.lef $(BUI
 	@mkdir -p $(@D)
 	$(LAYOUT_PYTHON) flow/handoff_lef.py --abstract $< --def $(BUILD)/ldpc_top/6_final.def \
 	  --ring $(HANDOFF_RING_UM) --cover $(HANDOFF_COVER_LAYERS) --supply-layer $(HANDOFF_SUPPLY_LAYER) --out $@
+
+# CHECKS
+# Each view once: the top's timing views against flat timing of the routed layout on a sample of port
+# arcs, every abstract's pins against its layout's, every GDS's top cell and layers, and every SDC
+# read alone at each corner against the slack that the constraints gave.
+HANDOFF_CHECK_OUT := $(HANDOFF_OUT)/checks
+
+.PHONY: handoff-check handoff-check-liberty handoff-check-lef handoff-check-gds handoff-check-sdc
+handoff-check: handoff-check-liberty handoff-check-lef handoff-check-gds handoff-check-sdc
+
+# TIMING VIEWS
+# Inputs and outputs of every interface, each with the clock of its arcs, measured flat and on the view
+# at each corner. The slews are given at the data and the clock ports alike, and the load is the
+# constraints' own. The view's check values already hold the block's derates, and its delays take the
+# derates of the timer that reads it, as the top took the tile's, so the view is read with the 5% of
+# the constraints.
+HANDOFF_ARC_INPUTS := fr_data[0]:clk fr_data[1537]:clk fr_data[3071]:clk fr_valid[2]:clk fr_start[5]:clk \
+	rst_n:clk scan_in[4]:clk hsel:hclk haddr[5]:hclk hwdata[3]:hclk hresetn:hclk
+HANDOFF_ARC_OUTPUTS := lm_parity[0]:clk lm_parity[1283]:clk lm_parity[2559]:clk lm_valid[6]:clk scan_out[1]:clk \
+	hrdata[0]:hclk hrdata[31]:hclk
+HANDOFF_ARC_SLEWS := 0 40
+HANDOFF_ARC_LOAD := 10.0
+HANDOFF_ARC_DERATE := 0.05
+HANDOFF_ARC_TOLERANCE_PS := 2.0
+HANDOFF_ARC_VIEW = $(HANDOFF_OUT)/ldpc_top/ldpc_top_$*.lib
+HANDOFF_ARC_OUT = $(HANDOFF_CHECK_OUT)
+
+HANDOFF_ARC_ENV = CHECK_CORNER=$* CHECK_INPUTS='$(HANDOFF_ARC_INPUTS)' CHECK_OUTPUTS='$(HANDOFF_ARC_OUTPUTS)' \
+	CHECK_SLEWS='$(HANDOFF_ARC_SLEWS)' CHECK_LOAD=$(HANDOFF_ARC_LOAD) \
+	CHECK_TOP_NETLIST=$(HANDOFF_OUT)/ldpc_top/ldpc_top.v
+
+handoff-check-liberty: $(foreach corner,$(HANDOFF_CORNERS),handoff-check-liberty-$(corner))
+
+handoff-check-liberty-%: $$(HANDOFF_ARC_OUT)/view_%.txt $(HANDOFF_CHECK_OUT)/flat_%.txt checks/handoff_liberty.py
+	python3 checks/handoff_liberty.py --flat $(HANDOFF_CHECK_OUT)/flat_$*.txt --view $(HANDOFF_ARC_OUT)/view_$*.txt \
+	  --tolerance $(HANDOFF_ARC_TOLERANCE_PS) --name $(notdir $(HANDOFF_ARC_VIEW))
+
+$(HANDOFF_CHECK_OUT)/flat_%.txt: checks/handoff_liberty.tcl $(ldpc_top_SDC) \
+		$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/$(level).v $(HANDOFF_OUT)/$(level)/$(level).spef)
+	@mkdir -p $(@D)
+	@echo "== flat port arcs $*"
+	@$(HANDOFF_ARC_ENV) CHECK_VIEW=flat CHECK_OUTPUT=$@ CHECK_LIBS='$(call corner_libs,$*)' \
+	  CHECK_TILE_NETLIST=$(HANDOFF_OUT)/ldpc_tile/ldpc_tile.v CHECK_TILE_SPEF=$(HANDOFF_OUT)/ldpc_tile/ldpc_tile.spef \
+	  CHECK_TOP_SPEF=$(HANDOFF_OUT)/ldpc_top/ldpc_top.spef CHECK_SDC=$(ldpc_top_SDC) \
+	  $(PNR_RUN) checks/handoff_liberty.tcl > $(@D)/flat_$*.log 2>&1 || { tail -5 $(@D)/flat_$*.log; exit 1; }
+	@grep "^flat " $(@D)/flat_$*.log
+
+$(HANDOFF_ARC_OUT)/view_%.txt: $(HANDOFF_CHECK_OUT)/flat_%.txt $$(HANDOFF_ARC_VIEW) checks/handoff_liberty.tcl
+	@mkdir -p $(@D)
+	@echo "== port arcs of $(notdir $(HANDOFF_ARC_VIEW))"
+	@$(HANDOFF_ARC_ENV) CHECK_VIEW=view CHECK_OUTPUT=$@ CHECK_VIEW_LIB=$(HANDOFF_ARC_VIEW) CHECK_FLAT=$< \
+	  CHECK_DERATE=$(HANDOFF_ARC_DERATE) \
+	  $(PNR_RUN) checks/handoff_liberty.tcl > $(@D)/view_$*.log 2>&1 || { tail -5 $(@D)/view_$*.log; exit 1; }
+	@grep "^view " $(@D)/view_$*.log
+
+# ABSTRACTS AND LAYOUTS
+# An abstract pin may reach past its layout pin by the view writer's pin halo and its shortest own-metal
+# piece (0.1 and 0.064 um), no farther.
+HANDOFF_PIN_REACH_UM := 0.2
+HANDOFF_LEF = $(HANDOFF_OUT)/$*/$*.lef
+HANDOFF_GDS = $(HANDOFF_OUT)/$*/$*.gds
+HANDOFF_TILE_GDS = $(HANDOFF_OUT)/ldpc_tile/ldpc_tile.gds
+handoff_metals_ldpc_tile := M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5
+handoff_metals_ldpc_top := M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8
+handoff_pins_ldpc_tile := M5 M6
+handoff_pins_ldpc_top := M4 M5
+
+handoff-check-lef: $(foreach level,$(HANDOFF_LEVELS),handoff-check-lef-$(level))
+handoff-check-gds: $(foreach level,$(HANDOFF_LEVELS),handoff-check-gds-$(level))
+
+handoff-check-lef-%: $$(HANDOFF_LEF) $(BUILD)/%/6_final.odb checks/handoff_lef.py
+	$(LAYOUT_PYTHON) checks/handoff_lef.py --lef $(HANDOFF_LEF) --def $(BUILD)/$*/6_final.def --macro $* \
+	  --reach $(HANDOFF_PIN_REACH_UM) $(if $(filter ldpc_top,$*),--supply-layer $(HANDOFF_SUPPLY_LAYER))
+
+handoff-check-gds-%: $$(HANDOFF_GDS) $$(if $$(filter ldpc_top,$$*),$$(HANDOFF_TILE_GDS)) $(BUILD)/%/6_final.odb \
+		checks/handoff_gds.py
+	$(LAYOUT_PYTHON) checks/handoff_gds.py --gds $(HANDOFF_GDS) --top $* --def $(BUILD)/$*/6_final.def \
+	  --lyt $(LAYOUT_TECH) --cells $(CELL_GDS) --metals $(handoff_metals_$*) --pins $(handoff_pins_$*) \
+	  $(if $(filter ldpc_top,$*),--macro ldpc_tile $(HANDOFF_TILE_GDS))
+
+# CONSTRAINTS
+# Each mode's file alone at each corner; its slack must equal, to the reported digit, what the
+# constraints gave in the session that wrote it.
+HANDOFF_SDC_TOLERANCE_PS := 0.01
+HANDOFF_SDC = $(HANDOFF_OUT)/$(handoff_level)/$(handoff_level)_$(handoff_mode).sdc
+handoff_level = $(word 1,$(subst -, ,$*))
+handoff_mode = $(word 2,$(subst -, ,$*))
+handoff_corner = $(word 3,$(subst -, ,$*))
+
+handoff-check-sdc: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_CORNERS),handoff-check-sdc-$(level)-$(mode)-$(corner))))
+
+handoff-check-sdc-%: $$(HANDOFF_SDC) checks/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_CHECK_OUT)
+	@CHECK_CORNER=$(handoff_corner) CHECK_TOLERANCE_PS=$(HANDOFF_SDC_TOLERANCE_PS) \
+	  CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $($(handoff_level)_LEFS)' \
+	  CHECK_LIBS='$(call corner_libs,$(handoff_corner)) $($(handoff_level)_LIBS_$(handoff_corner))' \
+	  CHECK_ODB=$(BUILD)/$(handoff_level)/6_final.odb CHECK_SPEF=$(BUILD)/$(handoff_level)/6_final.spef \
+	  CHECK_SDC=$(HANDOFF_SDC) CHECK_SLACK=$(BUILD)/$(handoff_level)/reports/handoff_$(handoff_mode).slack \
+	  $(PNR_RUN) checks/handoff_sdc.tcl > $(HANDOFF_CHECK_OUT)/sdc_$*.log 2>&1 || { tail -5 $(HANDOFF_CHECK_OUT)/sdc_$*.log; exit 1; }
+	@grep "HANDOFF SDC" $(HANDOFF_CHECK_OUT)/sdc_$*.log
+
+# FAULTS
+# Each check must fail on a bad input: the top's slow view with one setup arc 10 ps later, the tile's
+# abstract with one pin shape moved 0.1 um, the tile's layout with one M6 shape gone from under the top,
+# and the tile's functional constraints with another clock period.
+HANDOFF_FAULT_OUT := $(HANDOFF_OUT)/faults
+HANDOFF_FAULT_ARC := s/(pin\("fr_data\[0\]"\) \{.*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\()(.*?)(\);)/
+HANDOFF_FAULT_ARC += my ($$head, $$table, $$tail) = ($$1, $$2, $$3); $$table =~ s{-?\d+(?:\.\d+)?}{$$& + 10}ge;
+HANDOFF_FAULT_ARC += "$$head$$table$$tail"/se
+HANDOFF_FAULT_PIN := s/(PIN in_data\[0\]\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)/
+HANDOFF_FAULT_PIN += sprintf("%s%s %.3f %s %.3f", $$1, $$2, $$3 + 0.1, $$4, $$5 + 0.1)/se
+
+.PHONY: handoff-check-fault handoff-check-liberty-fault handoff-check-lef-fault handoff-check-gds-fault \
+	handoff-check-sdc-fault
+handoff-check-fault: handoff-check-liberty-fault handoff-check-lef-fault handoff-check-gds-fault handoff-check-sdc-fault
+
+handoff-check-liberty-fault: $(HANDOFF_CHECK_OUT)/flat_SS.txt $(HANDOFF_OUT)/ldpc_top/ldpc_top_SS.lib
+	@mkdir -p $(HANDOFF_FAULT_OUT)
+	@perl -0777 -pe '$(HANDOFF_FAULT_ARC)' \
+	  $(HANDOFF_OUT)/ldpc_top/ldpc_top_SS.lib > $(HANDOFF_FAULT_OUT)/ldpc_top_SS.lib
+	@! cmp -s $(HANDOFF_OUT)/ldpc_top/ldpc_top_SS.lib $(HANDOFF_FAULT_OUT)/ldpc_top_SS.lib || \
+	  { echo "handoff-check-liberty-fault: no arc to edit"; exit 1; }
+	@if $(MAKE) --no-print-directory handoff-check-liberty-SS HANDOFF_ARC_VIEW=$(HANDOFF_FAULT_OUT)/ldpc_top_SS.lib \
+	  HANDOFF_ARC_OUT=$(HANDOFF_FAULT_OUT) > $(HANDOFF_FAULT_OUT)/liberty.log 2>&1; then \
+	  echo "handoff-check-liberty-fault: the check passed a view with an edited arc"; exit 1; fi
+	@grep "HANDOFF LIBERTY FAIL" $(HANDOFF_FAULT_OUT)/liberty.log
+	@grep -q "fr_data\[0\] setup rise" $(HANDOFF_FAULT_OUT)/liberty.log || \
+	  { echo "handoff-check-liberty-fault: the edited arc is not among the misses"; exit 1; }
+	@echo "handoff-check-liberty-fault: the edited arc was found"
+
+handoff-check-lef-fault: $(HANDOFF_OUT)/ldpc_tile/ldpc_tile.lef $(BUILD)/ldpc_tile/6_final.odb
+	@mkdir -p $(HANDOFF_FAULT_OUT)
+	@perl -0777 -pe '$(HANDOFF_FAULT_PIN)' \
+	  $< > $(HANDOFF_FAULT_OUT)/ldpc_tile.lef
+	@if $(MAKE) --no-print-directory handoff-check-lef-ldpc_tile HANDOFF_LEF=$(HANDOFF_FAULT_OUT)/ldpc_tile.lef \
+	  > $(HANDOFF_FAULT_OUT)/lef.log 2>&1; then echo "handoff-check-lef-fault: the check passed a moved pin"; exit 1; fi
+	@grep "HANDOFF LEF FAIL" $(HANDOFF_FAULT_OUT)/lef.log
+	@grep -q "pin in_data\[0\]: layout shape" $(HANDOFF_FAULT_OUT)/lef.log || \
+	  { echo "handoff-check-lef-fault: the moved pin is not among the faults"; exit 1; }
+	@echo "handoff-check-lef-fault: the moved pin was found"
+
+handoff-check-gds-fault: $(HANDOFF_TILE_GDS) $(HANDOFF_OUT)/ldpc_top/ldpc_top.gds
+	@mkdir -p $(HANDOFF_FAULT_OUT)
+	@$(LAYOUT_PYTHON) -c "import klayout.db as db; layout = db.Layout(); layout.read('$<'); \
+	  cell = layout.cell('ldpc_tile'); shapes = cell.shapes(layout.find_layer(60, 0)); \
+	  shapes.erase(next(iter(shapes.each()))); layout.write('$(HANDOFF_FAULT_OUT)/ldpc_tile.gds')"
+	@if $(MAKE) --no-print-directory handoff-check-gds-ldpc_top HANDOFF_TILE_GDS=$(HANDOFF_FAULT_OUT)/ldpc_tile.gds \
+	  > $(HANDOFF_FAULT_OUT)/gds.log 2>&1; then echo "handoff-check-gds-fault: the check passed a changed tile"; exit 1; fi
+	@grep "HANDOFF GDS FAIL" $(HANDOFF_FAULT_OUT)/gds.log
+	@grep -q "ldpc_tile differs from .* on 60/0" $(HANDOFF_FAULT_OUT)/gds.log || \
+	  { echo "handoff-check-gds-fault: the changed layer is not among the faults"; exit 1; }
+	@echo "handoff-check-gds-fault: the missing shape was found"
+
+handoff-check-sdc-fault: $(HANDOFF_OUT)/ldpc_tile/ldpc_tile_func.sdc
+	@mkdir -p $(HANDOFF_FAULT_OUT) $(HANDOFF_CHECK_OUT)
+	@sed 's/^create_clock -name clk -period 677.9000 /create_clock -name clk -period 600.0000 /' $< \
+	  > $(HANDOFF_FAULT_OUT)/ldpc_tile_func.sdc
+	@! cmp -s $< $(HANDOFF_FAULT_OUT)/ldpc_tile_func.sdc || { echo "handoff-check-sdc-fault: no period to change"; exit 1; }
+	@if $(MAKE) --no-print-directory handoff-check-sdc-ldpc_tile-func-SS HANDOFF_SDC=$(HANDOFF_FAULT_OUT)/ldpc_tile_func.sdc \
+	  HANDOFF_CHECK_OUT=$(HANDOFF_FAULT_OUT) > $(HANDOFF_FAULT_OUT)/sdc.log 2>&1; then \
+	  echo "handoff-check-sdc-fault: the check passed another period"; exit 1; fi
+	@grep "HANDOFF SDC FAIL" $(HANDOFF_FAULT_OUT)/sdc.log
+	@echo "handoff-check-sdc-fault: the changed period was found"
