@@ -31,6 +31,30 @@ if {$view eq "flat"} {
         read_spef -path [get_full_name $tile] $::env(CHECK_TILE_SPEF)
     }
 
+    # Every driver with a load takes its parasitics from the hand-off files. An output whose net has
+    # no load (a full adder's unused carry) has no wire to extract.
+    with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+    set unannotated 0
+    set unloaded 0
+    foreach line [split $report \n] {
+        set name [string trim $line]
+        if {$name eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            fail "unread line in the annotation report: $name"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1} {
+            incr unannotated
+        } else {
+            incr unloaded
+        }
+    }
+    if {$unannotated} {
+        fail "$unannotated drivers with loads have no parasitics"
+    }
+    puts "flat $corner: every driver with a load has parasitics ($unloaded unloaded outputs have none)"
+
     # The model writer leaves out every exception that names -to or -through, so they go here too.
     set exceptions_left_out 0
     set exceptions_kept 0

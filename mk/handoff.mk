@@ -91,19 +91,21 @@ $(HANDOFF_OUT)/ldpc_top/ldpc_top.lef: $(BUILD)/ldpc_top/views/ldpc_top.lef $(BUI
 
 # CHECKS
 # Each view once: the top's timing views against flat timing of the routed layout on a sample of port
-# arcs, every abstract's pins against its layout's, every GDS's top cell and layers, and every SDC
-# read alone at each corner against the slack that the constraints gave.
+# arcs, which also reads both netlists and parasitics, every abstract's pins against its layout's, every
+# GDS's top cell and layers, every netlist's instances against the layout's, and every SDC read alone
+# at each corner against the slack that the constraints gave.
 HANDOFF_CHECK_OUT := $(HANDOFF_OUT)/checks
 
-.PHONY: handoff-check handoff-check-liberty handoff-check-lef handoff-check-gds handoff-check-sdc
-handoff-check: handoff-check-liberty handoff-check-lef handoff-check-gds handoff-check-sdc
+.PHONY: handoff-check handoff-check-liberty handoff-check-lef handoff-check-gds handoff-check-netlist \
+	handoff-check-sdc
+handoff-check: handoff-check-liberty handoff-check-lef handoff-check-gds handoff-check-netlist handoff-check-sdc
 
 # TIMING VIEWS
 # Inputs and outputs of every interface, each with the clock of its arcs, measured flat and on the view
 # at each corner. The slews are given at the data and the clock ports alike, and the load is the
 # constraints' own. The view's check values already hold the block's derates, and its delays take the
 # derates of the timer that reads it, as the top took the tile's, so the view is read with the 5% of
-# the constraints.
+# the constraints. The flat session also needs parasitics on every driver that has a load.
 HANDOFF_ARC_INPUTS := fr_data[0]:clk fr_data[1537]:clk fr_data[3071]:clk fr_valid[2]:clk fr_start[5]:clk \
 	rst_n:clk scan_in[4]:clk hsel:hclk haddr[5]:hclk hwdata[3]:hclk hresetn:hclk
 HANDOFF_ARC_OUTPUTS := lm_parity[0]:clk lm_parity[1283]:clk lm_parity[2559]:clk lm_valid[6]:clk scan_out[1]:clk \
@@ -114,6 +116,7 @@ HANDOFF_ARC_DERATE := 0.05
 HANDOFF_ARC_TOLERANCE_PS := 2.0
 HANDOFF_ARC_VIEW = $(HANDOFF_OUT)/ldpc_top/ldpc_top_$*.lib
 HANDOFF_ARC_OUT = $(HANDOFF_CHECK_OUT)
+HANDOFF_ARC_TILE_SPEF = $(HANDOFF_OUT)/ldpc_tile/ldpc_tile.spef
 
 HANDOFF_ARC_ENV = CHECK_CORNER=$* CHECK_INPUTS='$(HANDOFF_ARC_INPUTS)' CHECK_OUTPUTS='$(HANDOFF_ARC_OUTPUTS)' \
 	CHECK_SLEWS='$(HANDOFF_ARC_SLEWS)' CHECK_LOAD=$(HANDOFF_ARC_LOAD) \
@@ -126,11 +129,12 @@ handoff-check-liberty-%: $$(HANDOFF_ARC_OUT)/view_%.txt $(HANDOFF_CHECK_OUT)/fla
 	  --tolerance $(HANDOFF_ARC_TOLERANCE_PS) --name $(notdir $(HANDOFF_ARC_VIEW))
 
 $(HANDOFF_CHECK_OUT)/flat_%.txt: checks/handoff_liberty.tcl $(ldpc_top_SDC) \
-		$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/$(level).v $(HANDOFF_OUT)/$(level)/$(level).spef)
+		$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_OUT)/$(level)/$(level).v) $(HANDOFF_OUT)/ldpc_top/ldpc_top.spef \
+		$$(HANDOFF_ARC_TILE_SPEF)
 	@mkdir -p $(@D)
 	@echo "== flat port arcs $*"
 	@$(HANDOFF_ARC_ENV) CHECK_VIEW=flat CHECK_OUTPUT=$@ CHECK_LIBS='$(call corner_libs,$*)' \
-	  CHECK_TILE_NETLIST=$(HANDOFF_OUT)/ldpc_tile/ldpc_tile.v CHECK_TILE_SPEF=$(HANDOFF_OUT)/ldpc_tile/ldpc_tile.spef \
+	  CHECK_TILE_NETLIST=$(HANDOFF_OUT)/ldpc_tile/ldpc_tile.v CHECK_TILE_SPEF=$(HANDOFF_ARC_TILE_SPEF) \
 	  CHECK_TOP_SPEF=$(HANDOFF_OUT)/ldpc_top/ldpc_top.spef CHECK_SDC=$(ldpc_top_SDC) \
 	  $(PNR_RUN) checks/handoff_liberty.tcl > $(@D)/flat_$*.log 2>&1 || { tail -5 $(@D)/flat_$*.log; exit 1; }
 	@grep "^flat " $(@D)/flat_$*.log
@@ -168,6 +172,18 @@ handoff-check-gds-%: $$(HANDOFF_GDS) $$(if $$(filter ldpc_top,$$*),$$(HANDOFF_TI
 	  --lyt $(LAYOUT_TECH) --cells $(CELL_GDS) --metals $(handoff_metals_$*) --pins $(handoff_pins_$*) \
 	  $(if $(filter ldpc_top,$*),--macro ldpc_tile $(HANDOFF_TILE_GDS))
 
+# NETLISTS
+# The cells that the netlist writer leaves out: those with supply pins only.
+HANDOFF_PHYSICAL_CELLS := DECAP* FILLER* TAPCELL*
+HANDOFF_PHYSICAL_NETLIST = $(HANDOFF_OUT)/$*/$*_physical.v
+
+handoff-check-netlist: $(foreach level,$(HANDOFF_LEVELS),handoff-check-netlist-$(level))
+
+handoff-check-netlist-%: $$(HANDOFF_PHYSICAL_NETLIST) $(HANDOFF_OUT)/$$*/$$*.v $(BUILD)/%/6_final.odb \
+		checks/handoff_netlist.py
+	python3 checks/handoff_netlist.py --def $(BUILD)/$*/6_final.def --physical $(HANDOFF_PHYSICAL_NETLIST) \
+	  --logical $(HANDOFF_OUT)/$*/$*.v --physical-cells $(foreach cells,$(HANDOFF_PHYSICAL_CELLS),'$(cells)')
+
 # CONSTRAINTS
 # Each mode's file alone at each corner; its slack must equal, to the reported digit, what the
 # constraints gave in the session that wrote it.
@@ -193,7 +209,8 @@ handoff-check-sdc-%: $$(HANDOFF_SDC) checks/handoff_sdc.tcl
 # FAULTS
 # Each check must fail on a bad input: the top's slow view with one setup arc 10 ps later, the tile's
 # abstract with one pin shape moved 0.1 um, the tile's layout with one M6 shape gone from under the top,
-# and the tile's functional constraints with another clock period.
+# the tile's parasitics without their first net, the tile's netlist with one flop of another size, and
+# the tile's functional constraints with another clock period.
 HANDOFF_FAULT_OUT := $(HANDOFF_OUT)/faults
 HANDOFF_FAULT_ARC := s/(pin\("fr_data\[0\]"\) \{.*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\()(.*?)(\);)/
 HANDOFF_FAULT_ARC += my ($$head, $$table, $$tail) = ($$1, $$2, $$3); $$table =~ s{-?\d+(?:\.\d+)?}{$$& + 10}ge;
@@ -202,8 +219,9 @@ HANDOFF_FAULT_PIN := s/(PIN in_data\[0\]\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)/
 HANDOFF_FAULT_PIN += sprintf("%s%s %.3f %s %.3f", $$1, $$2, $$3 + 0.1, $$4, $$5 + 0.1)/se
 
 .PHONY: handoff-check-fault handoff-check-liberty-fault handoff-check-lef-fault handoff-check-gds-fault \
-	handoff-check-sdc-fault
-handoff-check-fault: handoff-check-liberty-fault handoff-check-lef-fault handoff-check-gds-fault handoff-check-sdc-fault
+	handoff-check-spef-fault handoff-check-netlist-fault handoff-check-sdc-fault
+handoff-check-fault: handoff-check-liberty-fault handoff-check-lef-fault handoff-check-gds-fault \
+	handoff-check-spef-fault handoff-check-netlist-fault handoff-check-sdc-fault
 
 handoff-check-liberty-fault: $(HANDOFF_CHECK_OUT)/flat_SS.txt $(HANDOFF_OUT)/ldpc_top/ldpc_top_SS.lib
 	@mkdir -p $(HANDOFF_FAULT_OUT)
@@ -241,6 +259,28 @@ handoff-check-gds-fault: $(HANDOFF_TILE_GDS) $(HANDOFF_OUT)/ldpc_top/ldpc_top.gd
 	@grep -q "ldpc_tile differs from .* on 60/0" $(HANDOFF_FAULT_OUT)/gds.log || \
 	  { echo "handoff-check-gds-fault: the changed layer is not among the faults"; exit 1; }
 	@echo "handoff-check-gds-fault: the missing shape was found"
+
+handoff-check-spef-fault: $(HANDOFF_OUT)/ldpc_tile/ldpc_tile.spef
+	@mkdir -p $(HANDOFF_FAULT_OUT)
+	@perl -0777 -pe 's/^\*D_NET .*?^\*END\n//ms' $< > $(HANDOFF_FAULT_OUT)/ldpc_tile.spef
+	@! cmp -s $< $(HANDOFF_FAULT_OUT)/ldpc_tile.spef || { echo "handoff-check-spef-fault: no net to remove"; exit 1; }
+	@if $(MAKE) --no-print-directory $(HANDOFF_FAULT_OUT)/flat_SS.txt HANDOFF_CHECK_OUT=$(HANDOFF_FAULT_OUT) \
+	  HANDOFF_ARC_TILE_SPEF=$(HANDOFF_FAULT_OUT)/ldpc_tile.spef > $(HANDOFF_FAULT_OUT)/spef.log 2>&1; then \
+	  echo "handoff-check-spef-fault: the check passed parasitics without a net"; exit 1; fi
+	@grep "HANDOFF LIBERTY FAIL: .* drivers with loads have no parasitics" $(HANDOFF_FAULT_OUT)/spef.log
+	@echo "handoff-check-spef-fault: the missing net was found"
+
+handoff-check-netlist-fault: $(HANDOFF_OUT)/ldpc_tile/ldpc_tile_physical.v $(HANDOFF_OUT)/ldpc_tile/ldpc_tile.v
+	@mkdir -p $(HANDOFF_FAULT_OUT)
+	@sed '0,/^ SDFHx1_ASAP7_75t_R /s// SDFHx2_ASAP7_75t_R /' $< > $(HANDOFF_FAULT_OUT)/ldpc_tile_physical.v
+	@! cmp -s $< $(HANDOFF_FAULT_OUT)/ldpc_tile_physical.v || { echo "handoff-check-netlist-fault: no flop to change"; exit 1; }
+	@if $(MAKE) --no-print-directory handoff-check-netlist-ldpc_tile \
+	  HANDOFF_PHYSICAL_NETLIST=$(HANDOFF_FAULT_OUT)/ldpc_tile_physical.v > $(HANDOFF_FAULT_OUT)/netlist.log 2>&1; then \
+	  echo "handoff-check-netlist-fault: the check passed a flop of another size"; exit 1; fi
+	@grep "HANDOFF NETLIST FAIL" $(HANDOFF_FAULT_OUT)/netlist.log
+	@grep -q "is SDFHx2_ASAP7_75t_R in the netlist, SDFHx1_ASAP7_75t_R in the layout" $(HANDOFF_FAULT_OUT)/netlist.log || \
+	  { echo "handoff-check-netlist-fault: the changed flop is not among the faults"; exit 1; }
+	@echo "handoff-check-netlist-fault: the changed flop was found"
 
 handoff-check-sdc-fault: $(HANDOFF_OUT)/ldpc_tile/ldpc_tile_func.sdc
 	@mkdir -p $(HANDOFF_FAULT_OUT) $(HANDOFF_CHECK_OUT)
