@@ -2,14 +2,54 @@
 Integration notes
 =================
 
-``ldpc_top`` is handed over as a hardened block of 176.04 x 561.60 um. It contains eight placed
-copies of the hardened ``ldpc_tile`` and needs nothing else inside. The Makefile builds the views:
-GDS, LEF, Liberty at SS, TT and FF, the gate netlist, SPEF, and the SDC of each mode (func, shift,
-capture). Ports, registers and every timing and reset rule are specified in *Encoder interface*, and
-the floorplan and budgets behind these notes in *SC-LDPC encoder specification*.
+``ldpc_top`` is handed over as a hardened block of 176.256 x 562.41 um. It contains eight placed
+copies of the hardened ``ldpc_tile`` and needs nothing else inside. Ports, registers and every
+timing and reset rule are specified in *Encoder interface*, and the floorplan and budgets behind
+these notes in *SC-LDPC encoder specification*.
 
-Figures marked *planned* are estimates, replaced by measured ones once the runs that give them
-have been made.
+Figures marked *planned* are estimates. The measured ones come from the routed layouts of run 032
+(commit c6de9a6), which signed off at both levels.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels from their final databases into
+``build/handoff/ldpc_top/`` and ``build/handoff/ldpc_tile/``, and rebuilds whatever final stage
+they rest on. Each folder has a ``manifest.txt`` that gives every file's size and SHA-256, the
+commit (with a note where the working tree differed from it) and the run, which is given as
+``make handoff HANDOFF_RUN=...`` and is otherwise "unrecorded". The chip instantiates only the top.
+The tile's files are the views that the top was built with, and serve flat timing, LVS and GDS
+merging.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file (``ldpc_top``; the tile's alike)
+     - content and use
+   * - ``ldpc_top.gds``
+     - layout, with the tile's layout and the kit's cell layouts merged in
+   * - ``ldpc_top.lef``
+     - abstract for placement and routing at the chip: signal pins, supply pins on M9, blockages
+   * - ``ldpc_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model of the functional mode, one corner each
+   * - ``ldpc_top.v``
+     - gate netlist without fill, tap and decap cells, for timing and simulation. The tiles are
+       instances of ``ldpc_tile``, whose netlist is the tile's ``ldpc_tile.v``
+   * - ``ldpc_top_physical.v``
+     - gate netlist with every physical cell and the supply connections, for LVS
+   * - ``ldpc_top.spef``
+     - parasitics extracted from the final layout. ASAP7 has one set of rules, so one file serves
+       every corner
+   * - ``ldpc_top_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - self-contained constraints of each mode, for timing the netlist with its parasitics
+   * - ``ldpc_top_clocks.txt``
+     - mean clock latency at the registers in each mode and corner, which the port budgets of the
+       SDC files count from
+
+``make handoff-check`` checks each view once (see Checks of the views below), and
+``make handoff-check-fault`` shows that each of those checks fails on a bad input.
 
 
 Clocks and latency
@@ -23,20 +63,31 @@ clock                                 period                  source
 ``shift_clk0`` to ``shift_clk3``      2.5 ns, 625 ps apart    tester
 ====================================  ======================  ==================================
 
-Our port budgets count from the mean arrival of each clock at our own port registers, not from our
+Our port budgets count from the mean arrival of each clock at our own registers, not from our
 clock pins. The outside registers (the framer's launch registers, the line mapper's capture
 registers, the AHB fabric) are assumed to be clocked at that same mean arrival. The chip's clock
 tree must therefore be balanced to our registers' mean arrival, which means reaching our ``clk`` pin
-earlier than its own registers by our insertion delay. The Liberty gives that delay (several hundred
-ps, *planned*).
+earlier than its own registers by the latency below. The figures are the means over the top's own
+registers on the extracted routed layout of run 032, midway between early and late arrival, without
+derates (``ldpc_top_clocks.txt``).
 
-``lm_parity`` shows why. Its 45% output delay leaves 677.9 x 0.55 - 20.3 = 352 ps at SS for
+=================================================  ========  ========  ========
+clock, at the top's registers                      SS        TT        FF
+=================================================  ========  ========  ========
+``clk`` (func and capture)                         591.0 ps  421.6 ps  325.5 ps
+``hclk`` (func and capture)                        181.0 ps  126.0 ps  95.1 ps
+``shift_clk0`` (shift, top chains and scan_in)     613.1 ps  437.1 ps  336.8 ps
+``shift_clk3`` (shift, scan_out retiming flops)    598.8 ps  434.2 ps  337.8 ps
+=================================================  ========  ========  ========
+
+``lm_parity`` shows why. Its 45% output delay leaves 677.9 x 0.55 - 20.4 = 352 ps at SS for
 clock-to-Q, the output buffer and the wire from output stage 2, which sits at the east edge. If the
-chip balanced its tree to our ``clk`` pin instead, our insertion delay would come out of those 352
-ps and the path would fail.
+chip balanced its tree to our ``clk`` pin instead, the 591 ps of latency would come out of those
+352 ps and the path would fail.
 
 ``hclk`` follows the same convention. In test mode the tester drives ``clk``, ``hclk`` and the four
-shift phases, and the phases must reach our pins 625 ps apart.
+shift phases, and the phases must reach our pins 625 ps apart. ``shift_clk1`` and ``shift_clk2``
+clock only tiles, so no budget counts from them.
 
 
 Port budgets
@@ -58,7 +109,7 @@ with a BUFx4_ASAP7_75t_R driver and every output with a 10 fF load.
      - west
      - ``fr_valid``, ``fr_start``, ``fr_data``
      - 50% of clk, 339 ps
-     - 677.9 - 339 - 20.3 uncertainty - 36 setup = 283 ps to input stage 1
+     - 677.9 - 339 - 20.4 uncertainty - 36 setup = 283 ps to input stage 1
    * - line mapper
      - east
      - ``lm_valid``, ``lm_parity``
@@ -83,20 +134,58 @@ with a BUFx4_ASAP7_75t_R driver and every output with a 10 fF load.
 ``test_mode`` and ``scan_en`` are static in every mode and change only while every clock is low.
 
 
-Pins
-====
+Pins and outline
+================
 
-=====  =====  ========================================================================
-edge   pins   ports
-=====  =====  ========================================================================
-west   3,088  ``fr_data``, ``fr_valid``, ``fr_start``
-east   2,568  ``lm_parity``, ``lm_valid``
-south  112    ``clk``, ``rst_n``, ``hclk``, ``hresetn``, AHB-Lite, test and scan
-=====  =====  ========================================================================
+=====  =====  =====  ========================================================================
+edge   pins   layer  ports
+=====  =====  =====  ========================================================================
+west   3,088  M4     ``fr_data``, ``fr_valid``, ``fr_start``
+east   2,568  M4     ``lm_parity``, ``lm_valid``
+south  112    M5     ``clk``, ``rst_n``, ``hclk``, ``hresetn``, AHB-Lite, test, scan, shift clocks
+=====  =====  =====  ========================================================================
 
 The framer pins of tiles 2r and 2r+1 lie along tile row r (row 0 at the south), ordered by bit
-index, and the line-mapper pins the same way on the east edge. The LEF gives each pin's layer and
-position. ``clk`` is at the middle of the south edge.
+index, and the line-mapper pins the same way on the east edge. ``clk`` is at the middle of the south
+edge. The LEF gives each pin's position. Within 1 um of the edge a pin also takes the metal of its
+own net beside it, up to 0.16 um from the pin (on M5 for some M4 pins), so that a chip wire can land
+on the pin without meeting an obstruction's corner.
+
+The layout reaches up to 23 nm past the south and north edges (M5 line ends, and the edge rows'
+cells on their own layers), and not past the west and east edges. The chip must keep its own shapes
+that far plus the layer's spacing from those edges.
+
+
+Abstract and blockages
+======================
+
+- Inside a ring 1 um wide along the edge, the LEF blocks M1 to M8 entirely, over the tiles and the
+  channels alike. The tiles' reserved M6 bands carry the top's own buses, so they are not free for
+  the chip either. No chip wiring may pass over the block.
+- Within the ring the pin layers (M4 and M5) and the cuts V3 to V5 are given as their real shapes,
+  and the other layers as the merged blockage of their shapes.
+- M9 holds only the supply straps, which are the supply pins (below). M8 carries power only and is
+  blocked.
+
+
+Power
+=====
+
+- The supply pins in the LEF are the M9 straps: 30 for VDD, centred at x = 3.9 + 5.8 k um, and 30
+  for VSS, centred at x = 6.8 + 5.8 k um (k = 0 to 29), each 1.9 um wide and running north-south
+  from y = 2.95 to 561.65 um (VDD) or 5.85 to 558.75 um (VSS). The pins also keep the layout's own
+  supply pin shapes, the ends of the M1, M2, M6 and M8 rails and straps at the west and east edges.
+- VDD and VSS bumps alternate on a 50 um array centred on the die, 4 columns by 11 rows, 22 bumps
+  a rail. Column c and row r (from the south-west) have their centre at x = 13.128 + 50 c um and
+  y = 31.205 + 50 r um, and are VDD where c + r is even. Each rail has a bump every 70.7 um on the
+  diagonal, and each pad covers three or four straps of its rail.
+- The pads are not drawn in the block. We assume a 20 um bump pad, which the package must confirm,
+  since the grid's drop depends on it. The sign-off drop analysis feeds the grid at these positions
+  (``flow/top/power_sources.toml``).
+- Static IR drop inside the block is at most 3% per rail at 1.25 times the power of either workload,
+  split 1.0% to the tiles and 2.0% to the top. The package's and the bumps' own drop come on top.
+- The block takes about 0.42 W at TT with every tile encoding random data at full rate
+  (*planned*).
 
 
 The tile as a hardened block
@@ -114,69 +203,139 @@ The tile as a hardened block
   Q arc is left out of the views (not of the tile's own constraints).
 - Its supply pins are its M6 straps, which the top's M7 straps reach.
 
-Its views come with the top for flat timing and LVS. The chip instantiates only the top.
+
+Timing views and constraints
+============================
+
+- The Liberty files model the functional mode (``clk`` and ``hclk``, ``test_mode`` and ``scan_en``
+  low). Each corner was written in a session of its own from constraints without a driving cell, so
+  that no driver delay is counted into the arcs.
+- Setup and hold values already hold our 5% derates. Delay arcs (clock to output) hold none and take
+  the derates of the chip's timer, as the top took the tile's. Read so, the views agree with flat
+  timing of the routed layout to within a picosecond (Checks of the views).
+- The model leaves out every exception that names ``-to`` or ``-through``, which in the functional
+  mode are all ten, the clock-crossing bounds and the scan links inside the block. No port arc passes
+  through them, but such a path inside the block is timed tighter in the view than in the SDC.
+- The test modes have no Liberty. They are timed on the netlists with their parasitics and each
+  mode's SDC, as the flat timing and sign-off runs do.
+- Each SDC was written by the timer from the committed constraints of its mode, read on the routed
+  layout with all three corners loaded. It names every object explicitly and needs no script. Each
+  port budget refers to one of our registers (``-reference_pin``) whose latency lies within 0.3 ps
+  of the mean at every corner, so the file holds at any single corner. The driving cell is named
+  without its library, and binds to the library of the corner that reads it.
+- The SDC files name tile pins in a few exceptions. Read hierarchically, with the tiles as blocks,
+  they apply as written. Read flat, such a pin is hierarchical and matches no path start or end, so
+  those exceptions must be moved to ``-through`` (the project's flat timing does so).
+- The tile's functional and capture files are the same, since its constraints tell the two apart
+  only by ``scan_en``, which is low in both.
 
 
-Power
-=====
+Scan and test protocol
+======================
 
-- VDD and VSS bumps alternate on a 50 um array centred on the die, 4 columns by 11 rows, 22 bumps a
-  rail. Each rail has a bump every 70.7 um on the diagonal. The layout places the pads, and its DEF
-  gives their positions.
-- We assume a 20 um bump pad. The package must confirm it, since the grid's drop depends on it.
-- M8 and M9 carry only power and are fed only under the bump pads. The block uses every metal
-  layer, so no chip wiring can pass over it.
-- Static IR drop inside the block is at most 3% per rail at 1.25 times the power of either workload,
-  split 1.0% to the tiles and 2.0% to the top. The package's and the bumps' own drop come on top.
-- The block takes about 0.42 W at TT with every tile encoding random data at full rate
-  (*planned*).
+=========  ===========  =========  =========================================================
+mode       test_mode    scan_en    clocks
+=========  ===========  =========  =========================================================
+func       0            0          ``clk``, ``hclk``. Shift clocks low
+shift      1            1          ``shift_clk0`` to ``shift_clk3``. ``clk`` and ``hclk`` low
+capture    1            0          one launch and one capture pulse on ``clk`` and ``hclk``
+=========  ===========  =========  =========================================================
 
+A test runs as follows. Every change of ``test_mode`` or ``scan_en`` is made while every clock
+(``clk``, ``hclk`` and the four shift phases) is low.
 
-Scan
-====
+#. With ``clk`` and ``hclk`` stopped low, raise ``test_mode`` and ``scan_en``.
+#. Shift. Each shift cycle pulses the phases in the order 0, 1, 2, 3, 625 ps apart on a 2.5 ns
+   cycle, and starts with phase 0, after a capture and from idle. ``scan_in[i]`` is sampled at the
+   rising edge of ``shift_clk0``, may change from that edge on and must be stable 1,250 ps before
+   the next one. ``scan_out[i]`` changes after the rising edge of ``shift_clk3`` and is stable from
+   1,250 ps before the next one.
+#. With the shift clocks low, lower ``scan_en``.
+#. Capture: one launch and one capture pulse on ``clk`` (and ``hclk``) at the functional period,
+   with the shift clocks low and ``rst_n`` held high.
+#. With every clock low, raise ``scan_en`` and shift the response out while the next pattern goes
+   in, from step 2.
+#. After the last unload, lower ``scan_en`` and ``test_mode`` with every clock low, and apply both
+   resets before returning to function, since a scan load leaves arbitrary state.
+
+In test mode the core reset follows ``rst_n`` directly, bypassing its synchroniser, and every tile's
+clock gate is held open.
 
 Scan path i runs ``scan_in[i]``, top chain i, chain i of tiles 0, 4, 1, 5, 2, 6, 3 and 7, and a
 retiming flop, to ``scan_out[i]``. Tile k shifts on phase k mod 4 and the top on phase 0, so the
-phases along a path are 0, 0, 0, 1, 1, 2, 2, 3, 3, 3. Every chain ends in a lockup latch. A path is
-about 5,700 bits (*planned*), and the chains invert at every scan flop.
+phases along a path are 0, 0, 0, 1, 1, 2, 2, 3, 3, 3. Every chain ends in a lockup latch. The
+stitched chains of run 032 give a path 5,702 to 5,711 flops, so a load takes 5,711 shift cycles,
+14.3 us at 400 MHz. The chains invert at every scan flop, and their order and polarity come from the
+stitched netlist.
 
 The order is fixed and must not be stitched again at the chip. A chip chain ahead of ours drives
 ``scan_in`` from phase 0 within the test budget, and one after ours samples ``scan_out`` on phase 3.
 
 
-Reset sequence
-==============
+Resets
+======
 
 #. Power up with ``rst_n`` and ``hresetn`` low, ``test_mode`` and ``scan_en`` low, and the shift
    clocks low.
 #. Start ``clk`` and ``hclk``.
-#. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``hresetn`` for at least 4 ``hclk`` cycles,
-   with ``clk`` running.
+#. Hold ``rst_n`` low for at least 8 rising ``clk`` edges and ``hresetn`` for at least 4 rising
+   ``hclk`` edges, with ``clk`` running.
 #. Release them, in either order.
 #. Write ENABLE. Each framer stream then starts a chain with ``fr_start``. Beats in the first six
    clk edges after ``rst_n`` rises may be dropped, and beats before the enable is seen are dropped.
 
-Either reset may also be asserted alone at any time, with the outcome given in *Encoder interface*,
-section Resets.
+``rst_n`` may be asserted asynchronously and is released through a two-flop synchroniser.
+``hresetn`` is synchronous to ``hclk``. The two minimum lengths cover the snapshot handshake between
+the clocks, which a shorter reset could leave with a late acknowledge. Either reset may also be
+asserted alone at any time, with the outcome given in *Encoder interface*, section Resets, where the
+lengths are derived.
 
 
-Test mode
-=========
+Checks of the views
+===================
 
-- In function mode ``test_mode`` and ``scan_en`` are low and the shift clocks are held low.
-- The tester supplies ``clk`` and ``hclk`` in test mode and holds them low during shift.
-- ``scan_en`` and ``test_mode`` change only while every clock is low.
-- Each shift cycle starts with phase 0, after a capture and from idle.
-- A capture is one launch and one capture pulse on ``clk`` (and ``hclk``).
-- In test mode the core reset follows ``rst_n`` directly, and every tile's clock gate is open.
-- Both resets are applied before returning to function.
+``make handoff-check`` ran on the views of run 032 (see the run record *Hand-off views of both
+levels*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - view
+     - check
+     - result
+   * - top Liberty
+     - 18 ports of every interface (11 inputs, 7 outputs), setup and hold or late and early delay
+       for both edges at 0 and 40 ps slew, timed on the view in a wrapper and flat on both levels'
+       netlists and parasitics, at each corner, within 2 ps
+     - 140 values a corner; largest differences -0.71 ps (SS), +0.73 ps (TT), -0.58 ps (FF)
+   * - LEF, both levels
+     - every layout pin in the abstract with its layer, rectangles, direction and use, and no
+       abstract pin shape farther than 0.2 um from its layout pin; the top's M9 supply pins equal to
+       its M9 straps
+     - 5,770 and 728 pins; the farthest shape 0.163 um away
+   * - GDS, both levels
+     - one top cell of the level's name, only the kit's layers, every routing layer and the outline
+       present, a label for every pin, the tile placed as in the layout and equal to its own GDS
+     - 45 and 33 layers; 23 nm past the top's outline, none past the tile's
+   * - netlists, both levels
+     - the netlist with physical cells holds every placed instance with its master and both supply
+       connections, and the other the same less the fill, tap and decap cells
+     - 194,475 and 59,805 instances; 53,233 and 28,819 without physical cells
+   * - SPEF, both levels
+     - read for the top and each tile in the flat session above, parasitics on every driver that has
+       a load
+     - none missing; 7,880 full-adder outputs without a load have none
+   * - SDC, both levels
+     - each mode's file alone, at each corner, gives the worst setup and hold slack that the
+       constraints gave
+     - 18 sessions, equal to 0.01 ps
 
 
 What the chip provides
 ======================
 
-- ``clk`` at 1.475 GHz, with its tree balanced to our registers' mean arrival as read from our
-  Liberty.
+- ``clk`` at 1.475 GHz, with its tree balanced to our registers' mean arrival (Clocks and latency).
 - ``hclk`` at 750 MHz, in any phase relation to ``clk``.
 - ``rst_n`` (asserted asynchronously if need be, low for 8 or more ``clk`` cycles) and ``hresetn``
   (synchronous to ``hclk``, low for 4 or more ``hclk`` cycles).

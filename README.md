@@ -94,8 +94,11 @@ reset simulation and the exception wiring).
 Other targets: `make LEVEL-STAGE` for one stage (for example `make ldpc_tile-route`, or `make
 ldpc_top-eco` for the top's repair on its routed extraction), `make LEVEL-views` for the tile's LEF
 and Liberty views, `make LEVEL-gds`, `make LEVEL-equiv`, `make LEVEL-images` for the pictures,
-`make ldpc_top-ir` for the grid-only drop of the top. A stage is redone when the content of its
-inputs changes. `build/` holds every result and is never committed.
+`make ldpc_top-ir` for the grid-only drop of the top. `make handoff` writes the views for chip
+integration (GDS, LEF, Liberty, netlists, SPEF, SDC of each mode, with a manifest) into
+`build/handoff/`, and `make handoff-check` checks each of them once; the integration notes describe
+them. A stage is redone when the content of its inputs changes. `build/` holds every result and is
+never committed.
 
 ## Tools
 
@@ -116,7 +119,7 @@ constraints in `constraints/` use OpenROAD's commands only.
 | `tests/cases/` | vectors written by the model |
 | `constraints/` | SDC of both levels, modes func, shift and capture |
 | `flow/` | stage scripts (`flow/tile/`, `flow/top/` for each level's own) |
-| `mk/` | make rules of the top level |
+| `mk/` | make rules of the top level and of the hand-off views |
 | `checks/` | the project's own checks and the CI and sign-off make rules |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `designs/` | design descriptions that the sign-off command reads |
