@@ -1,4 +1,4 @@
-033: Hand-off views of both levels
+038: Hand-off views of both levels
 ==================================
 
 ``make handoff`` wrote the views of both levels from the final databases of run 032 (commit
