@@ -177,6 +177,79 @@ A second reading of the plan found three more cases.
      - top snapshot and reset_ahb, with ``hresetn`` at 4 hclk cycles
      - bench
 
+Tile clock lag
+==============
+
+Run 036 proposed a change to the clocking of the top: each tile's registers aimed 30 ps after the
+top's mean arrival at SS, 20 ps at TT and 12 ps at FF, by the tree stage's balance buffer, to cut the
+hold cells on the parity paths out of the tiles. It was reviewed in the same way as the plan, by a
+reviewer who had no part in it and was given the requirements, the plan and the specification. The
+change was not adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - status
+   * - T1
+     - serious
+     - Read flat, a port budget counts from the register nearest the mean over both levels'
+       registers, and the tiles hold 33,480 of 45,421. A 30 ps lag moves that reference about 22 ps
+       later at SS, and the framer bits miss setup.
+     - Not adopted. The tiles are aimed at the top's mean again.
+     - ``make flat-timing``
+     - run 036: func SS setup -16.7 ps
+   * - T2
+     - moderate
+     - One buffer after the tree cannot bring every tile to its aim, and the aim was set on
+       placement estimates, while extraction moves the tiles 5 to 25 ps later against the top.
+     - Not adopted. The ECO stage's rebalance on the extraction stays the only correction.
+     - tile balance reports of the tree and ECO stages
+     - run 036
+   * - T3
+     - moderate
+     - The parity paths out of the tiles hold at FF with about 10 ps over the margin on the routed
+       layout, and the paths into the tiles have over 70 ps of setup at SS at sign-off, so neither
+       reason holds there.
+     - The ECO stage's delay-cell steps judge the extracted slack (run 037).
+     - sign-off slack
+     - run 037
+   * - T4
+     - minor
+     - The baseline margins quoted were tree-stage estimates, not sign-off figures.
+     - Run records quote sign-off's figures of the same layout.
+     - run records
+     - closed
+   * - T5
+     - minor
+     - The hierarchy spread of the flow counts one point a tile, not every register, and shift mode
+       has no skew figure at all.
+     - The flat check's skew over every register at SS and FF stands for the limit. Shift is not
+       judged for skew, since its crossings are bounded and lockup latches sit at every phase step.
+     - ``make flat-timing``
+     - open in shift
+   * - T6
+     - minor
+     - The lag at TT was neither used nor measured.
+     - Not adopted.
+     - none
+     - closed
+   * - T7
+     - minor
+     - An ECO that removes a tile's buffer moves the tile up to 13 ps at FF after its hold was
+       repaired against it.
+     - Hold repair in the ECO stage runs after the rebalance.
+     - ECO stage order
+     - closed
+
+The reviewer found no fault with the clock gate enables, the tiles' own skew, the scan paths in
+shift, the clock-pin slew at TT and sign-off's port-register check.
+
 Checked without a finding
 =========================
 

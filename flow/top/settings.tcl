@@ -53,11 +53,12 @@ set band_layer_adjustment 0.0            ;# M6, see routing.tcl
 set route_slack_floor -50.0               ;# ps, worst setup slack at global route
 
 # ECO
-# Repair on the routed database's extraction, down to a setup margin and up to a hold margin, which
-# aim at 5 ps left at sign-off. The stage's extraction is sign-off's, and the final timing read
-# sign-off's within 1.4 ps at SS setup and 0.2 ps at FF hold (run 033). The rest covers the nets that
-# the stage routes again after it has judged them on their estimates (run 036).
-set eco_setup_margin 8.0                 ;# ps
+# Repair on the routed database's extraction, down to a setup margin and up to a hold margin. The
+# stage's extraction is sign-off's, and its final timing read sign-off's within 1.4 ps at SS setup and
+# 0.2 ps at FF hold (run 033). Read flat, the framer bits count from a tile register, which lies later
+# at SS than the top's mean, so their setup keeps 15 ps (run 037). The hold margin covers the 4 ps that
+# the nets routed again by the stage lose against their estimates.
+set eco_setup_margin 15.0                ;# ps
 set eco_hold_margin 7.0                  ;# ps
 # Fillers of both flavours, so that every gap takes the implant of the cells beside it.
 set filler_cells {}
