@@ -167,6 +167,14 @@ $$($(1)_OUT)/reports/$$($(1)_VIEW_SOURCE).ir.txt: $$($(1)_FINAL).odb flow/ir.tcl
 $(1)-clean:
 	rm -rf $$($(1)_OUT)
 
+# Netlist of a stage, which equivalence and the own checks share.
+$$($(1)_OUT)/%.v: $$($(1)_OUT)/%.odb flow/netlist.tcl $(FLOW_COMMON)
+	@mkdir -p $$($(1)_OUT)/logs
+	@echo "== $(1) netlist of $$*"
+	@$$($(1)_ENV) FLOW_INPUT=$$* FLOW_OUTPUT=$$* \
+	  $(PNR_RUN) flow/netlist.tcl > $$($(1)_OUT)/logs/netlist_$$*.log 2>&1 || { tail -5 $$($(1)_OUT)/logs/netlist_$$*.log; exit 1; }
+	@test -s $$@
+
 $$(foreach stage,$$($(1)_STAGES),$$(eval $$(call pnr_stage,$(1),$$(stage))))
 endef
 

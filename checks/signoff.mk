@@ -71,8 +71,8 @@ flat-timing-fault: $$(SIM_TILE_NETLIST) $$(SIM_TOP_NETLIST)
 # EXCEPTION PREMISES
 # The wiring that the top's false paths inside one clock rest on, checked on the routed netlists of
 # both levels, and once on a top netlist whose first clock gate takes its test enable from scan_en.
-PREMISES_TILE = $(SIM_OUT)/netlists/6_final/ldpc_tile.v
-PREMISES_TOP = $(SIM_OUT)/netlists/6_final/ldpc_top.v
+PREMISES_TILE = $(BUILD)/ldpc_tile/6_final.v
+PREMISES_TOP = $(BUILD)/ldpc_top/6_final.v
 PREMISES_FAULT = $(SIM_OUT)/premises_fault
 
 .PHONY: exception-premises exception-premises-fault
