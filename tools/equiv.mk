@@ -49,11 +49,10 @@ equiv_stages = $($(1)_EQUIV_STEPS) $(call equiv_source,$(1))
 equiv_first = $(firstword $(call equiv_stages,$(1)))
 equiv_later = $(wordlist 2,$(words $(call equiv_stages,$(1))),$(call equiv_stages,$(1)))
 equiv_pairs = $(join $(addsuffix :,$(call equiv_later,$(1))),$($(1)_EQUIV_STEPS))
-equiv_databases = $(foreach stage,$(call equiv_stages,$(1)),$(stage)$(if $(filter 1_synth,$(stage)),.v,.odb))
-equiv_written = $(filter-out 1_synth,$(call equiv_stages,$(1)))
+equiv_netlists = $(addsuffix .v,$(call equiv_stages,$(1)))
 equiv_rtl = $($(1)_RTL) $(filter-out $($(1)_RTL),$($(1)_EQUIV_BOX_RTL))
 equiv_inputs = $(call equiv_rtl,$(1)) tools/equiv/$(1).yaml tools/equiv/prove.py tools/equiv/netlist_edit.py \
-	tools/equiv.mk flow/netlist.tcl $(FLOW_COMMON) $(if $($(1)_EQUIV_STEPS),tools/equiv/$(1)_stages.yaml)
+	tools/equiv.mk $(if $($(1)_EQUIV_STEPS),tools/equiv/$(1)_stages.yaml)
 equiv_settings = $(EQUIV_VERSION) | $(call corner_libs,SS) | $(EQUIV_BUDGET_WALL_S) $(EQUIV_BUDGET_RSS_GB) | \
 	$($(1)_EQUIV_DROP_PORTS) | $($(1)_EQUIV_BOXES) | $($(1)_EQUIV_OPEN_PINS) | $($(1)_EQUIV_HINTS) | \
 	$(call equiv_stages,$(1))
@@ -82,14 +81,6 @@ equiv_step = $(EQUIV_RUN) --name $(2) --top $(1) --stage $(call pair_stage,$(4))
 # $(1): level, $(2): target name, $(3): work folder
 equiv_fault_prove = $(if $($(1)_EQUIV_STEPS),$(call equiv_step,$(1),$(2),$(3),$(lastword $(call equiv_pairs,$(1)))),\
 	$(call equiv_prove,$(1),$(2),$(3),$(call equiv_source,$(1))))
-
-# $(1): level, $(2): its build folder, $(3): stage
-define equiv_netlist
-@echo "== $(1) netlist of $(3)"
-@$($(1)_ENV) FLOW_INPUT=$(3) FLOW_OUTPUT=$(3) \
-  $(PNR_RUN) flow/netlist.tcl > $(2)/logs/netlist_$(3).log 2>&1 || { tail -5 $(2)/logs/netlist_$(3).log; exit 1; }
-
-endef
 
 # $(1): level
 define equiv_copy_fault
@@ -126,15 +117,14 @@ endef
 	@cat $(BUILD)/$*/equiv_fault/verdict.txt
 	$(if $($*_EQUIV_STEPS),$(call equiv_copy_fault,$*))
 
-%/hash/equiv.sha: FORCE $$(addprefix $$*/,$$(call equiv_databases,$$(notdir $$*)))
+%/hash/equiv.sha: FORCE $$(addprefix $$*/,$$(call equiv_netlists,$$(notdir $$*)))
 	@test -n "$(filter $(notdir $*),$(LEVELS))" || { echo "equivalence: no level $(notdir $*)" >&2; exit 1; }
 	@HASH_TEXT='$(HASH_TEXT_COMMON) | $(call equiv_settings,$(notdir $*))' flow/hash.sh $@ \
-	  $(addprefix $*/,$(call equiv_databases,$(notdir $*))) $(call equiv_inputs,$(notdir $*))
+	  $(addprefix $*/,$(call equiv_netlists,$(notdir $*))) $(call equiv_inputs,$(notdir $*))
 
 %/equiv/proved: %/hash/equiv.sha
 	@mkdir -p $*/logs
 	@rm -rf $(foreach stage,$(call equiv_later,$(notdir $*)),$*/equiv_$(stage))
-	$(foreach stage,$(call equiv_written,$(notdir $*)),$(call equiv_netlist,$(notdir $*),$*,$(stage)))
 	@echo "== $(notdir $*) equivalence of $(call equiv_first,$(notdir $*)) to the RTL"
 	@$(call equiv_prove,$(notdir $*),$(notdir $*)-equiv,$*/equiv,$(call equiv_first,$(notdir $*))) \
 	  > $*/logs/equiv.log 2>&1 || { tail -1 $*/logs/equiv.log; exit 1; }

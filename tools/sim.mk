@@ -3,13 +3,13 @@ SIM_TOOL := poppy
 SIM_RUN = $(SIM_TOOL) sim -nospecify
 
 # Gate-level checks of the scan paths and of the reset, on both levels' netlists together. Each
-# level's netlist is written from the stage in SIM_STAGE_<level> (its last by default) into
-# build/checks/netlists; any other netlist can be given in SIM_TILE_NETLIST and SIM_TOP_NETLIST.
+# level's netlist is the one that equivalence reads too, of the stage in SIM_STAGE_<level> (its last by
+# default); any other netlist can be given in SIM_TILE_NETLIST and SIM_TOP_NETLIST.
 SIM_OUT = $(BUILD)/checks
 SIM_STAGE_ldpc_tile = $(lastword $(ldpc_tile_STAGES))
 SIM_STAGE_ldpc_top = $(lastword $(ldpc_top_STAGES))
-SIM_TILE_NETLIST = $(SIM_OUT)/netlists/$(SIM_STAGE_ldpc_tile)/ldpc_tile.v
-SIM_TOP_NETLIST = $(SIM_OUT)/netlists/$(SIM_STAGE_ldpc_top)/ldpc_top.v
+SIM_TILE_NETLIST = $(BUILD)/ldpc_tile/$(SIM_STAGE_ldpc_tile).v
+SIM_TOP_NETLIST = $(BUILD)/ldpc_top/$(SIM_STAGE_ldpc_top).v
 SCAN_TILE_CHAINS = $(BUILD)/ldpc_tile/scan_chains.txt
 SCAN_TOP_CHAINS = $(BUILD)/ldpc_top/scan_chains.txt
 SIM_SEED = 1
@@ -68,22 +68,7 @@ reset-four-state-fault: $$(SIM_TILE_NETLIST) $$(SIM_TOP_NETLIST) checks/reset_x/
 	@grep "RESET X FAIL" $(SIM_OUT)/reset_x_fault/make.log
 	@echo "reset-four-state-fault: the cut reset was found"
 
-# NETLISTS
-# Written by the router from a stage's database, as for equivalence, into a folder of their own:
-# build/checks/netlists/<stage>/<level>.v.
-SIM_LEVELS := ldpc_tile ldpc_top
-
-define sim_netlist_rule
-%/$(1).v: $$$$(BUILD)/$(1)/$$$$(notdir $$$$*).odb
-	@mkdir -p $$(@D)
-	@echo "== $(1) netlist of $$(notdir $$*)"
-	@$$($(1)_ENV) FLOW_INPUT=$$(notdir $$*) FLOW_OUTPUT=$$(abspath $$*)/$(1) \
-	  $$(PNR_RUN) flow/netlist.tcl > $$*/$(1).log 2>&1 || { tail -5 $$*/$(1).log; exit 1; }
-	@test -s $$@
-endef
-
-$(foreach level,$(SIM_LEVELS),$(eval $(call sim_netlist_rule,$(level))))
-
+# KIT MODELS
 %/kit_models/done: $$(SIM_KIT_MODELS)
 	@mkdir -p $(@D)
 	@for model in $(SIM_KIT_MODELS); do \
