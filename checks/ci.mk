@@ -1,5 +1,11 @@
-# Continuous integration: the benches with mutants, the flow at full size as far as each level goes, the
-# early sign-off run, equivalence, and the floorplan, scan and slack targets.
+# Continuous integration is one make run of CI_JOBS jobs, each started as soon as its inputs exist.
+# - The critical path is the tile's flow and views, the top's flow, and the top's early run on its
+#   routed DEF, whose audit of the shift mode is a single process of about 16 minutes.
+# - Both levels' function checks run beside the flow from the start.
+# - The tile's early run, floorplan, slack and equivalence checks follow its last stage, beside the
+#   top's flow.
+# - The top's equivalence and own checks, the own checks' bad inputs, the exception wiring and the
+#   documents run beside the top's early run.
 
 CI_OUT := $(BUILD)/ci
 SIGNOFF := signoff
@@ -9,16 +15,31 @@ CHECK_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit
 ci_last = $(lastword $($(1)_STAGES))
 ci_top_layer = $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/$(1).limits.toml', 'rb'))['routing']['top_layer'])")
 
-.PHONY: ci ci-function ci-flow ci-checks ci-selftest
+# CORES
+# The sign-off runs beside the flow are held to a few cores each, since a stage takes THREADS of
+# them. The top's early run is on the critical path and keeps the command's default.
+CI_JOBS := 8
+CI_CORES_function_ldpc_tile := 3
+CI_CORES_function_ldpc_top := 6
+CI_CORES_early_ldpc_tile := 3
+ci_cores = $(if $(CI_CORES_$(1)_$(2)),-j $(CI_CORES_$(1)_$(2)))
+
+# The top's early run is named first, so that it takes a free job as soon as its DEF is written.
+CI_CHECKS = ci-early-$(lastword $(LEVELS)) $(foreach level,$(LEVELS),ci-function-$(level) ci-checks-$(level)) \
+	ci-selftest ci-docs exception-premises exception-premises-fault
+
+.PHONY: ci ci-all ci-function ci-flow ci-checks ci-selftest
 ci:
-	$(MAKE) -j 3 --output-sync=target $(foreach level,$(LEVELS),ci-function-$(level)) ci-flow
-	$(MAKE) -j 2 --output-sync=target $(foreach level,$(LEVELS),ci-checks-$(level))
-	$(MAKE) ci-selftest ci-docs exception-premises exception-premises-fault
+	$(MAKE) -j $(CI_JOBS) --output-sync=target ci-all
 	@echo "CI PASS"
+
+ci-all: $(CI_CHECKS)
 
 ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
 
 ci-flow: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(call ci_last,$(level)).odb)
+
+CI_FUNCTION := lock,design,bench,coverage,mutants
 
 # $(1): level
 define ci_rules
@@ -27,14 +48,15 @@ define ci_rules
 # once under the flow's load): that one error alone gets a second run into a folder of its own.
 ci-function-$(1):
 	@mkdir -p $(CI_OUT)
-	$(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_$(1) \
+	$(SIGNOFF) run signoff/$(1).toml --only $(CI_FUNCTION) $(call ci_cores,function,$(1)) --out $(CI_OUT)/function_$(1) \
 	  2>&1 | tee $(CI_OUT)/function_$(1).log || { grep -q "Text file busy" $(CI_OUT)/function_$(1).log && \
-	  $(SIGNOFF) run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_$(1)_again; }
+	  $(SIGNOFF) run signoff/$(1).toml --only $(CI_FUNCTION) $(call ci_cores,function,$(1)) --out $(CI_OUT)/function_$(1)_again; }
 
 ci-checks-$(1): ci-early-$(1) ci-targets-$(1) ci-slack-$(1) $(1)-equiv
 
 ci-early-$(1): $(BUILD)/$(1)/$(call ci_last,$(1)).odb $($(1)_LEFS) $($(1)_LIBS_SS) $($(1)_LIBS_TT) $($(1)_LIBS_FF)
-	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/$(call ci_last,$(1)).def --out $(CI_OUT)/early_$(1)
+	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/$(call ci_last,$(1)).def $(call ci_cores,early,$(1)) \
+	  --out $(CI_OUT)/early_$(1)
 
 ci-targets-$(1): $(BUILD)/$(1)/$(call ci_last,$(1)).odb
 	CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/$(call ci_last,$(1)).def CHECK_CHAINS=$(BUILD)/$(1)/scan_chains.txt \
