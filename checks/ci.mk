@@ -16,13 +16,15 @@ ci_last = $(lastword $($(1)_STAGES))
 ci_top_layer = $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/$(1).limits.toml', 'rb'))['routing']['top_layer'])")
 
 # CORES
-# The sign-off runs beside the flow are held to a few cores each, since a stage takes THREADS of
-# them. The top's early run is on the critical path and keeps the command's default.
+# The sign-off runs off the critical path are held to a few cores each and run at a lower priority,
+# so that the flow keeps its cores. The function checks' bench builds start a compiler on every core
+# whatever the count. The top's early run ends the critical path and keeps the command's defaults.
 CI_JOBS := 8
 CI_CORES_function_ldpc_tile := 3
 CI_CORES_function_ldpc_top := 6
 CI_CORES_early_ldpc_tile := 3
 ci_cores = $(if $(CI_CORES_$(1)_$(2)),-j $(CI_CORES_$(1)_$(2)))
+ci_side = $(if $(CI_CORES_$(1)_$(2)),nice -n 10)
 
 # The top's early run is named first, so that it takes a free job as soon as its DEF is written.
 CI_CHECKS = ci-early-$(lastword $(LEVELS)) $(foreach level,$(LEVELS),ci-function-$(level) ci-checks-$(level)) \
@@ -48,15 +50,17 @@ define ci_rules
 # once under the flow's load): that one error alone gets a second run into a folder of its own.
 ci-function-$(1):
 	@mkdir -p $(CI_OUT)
-	$(SIGNOFF) run signoff/$(1).toml --only $(CI_FUNCTION) $(call ci_cores,function,$(1)) --out $(CI_OUT)/function_$(1) \
+	$(call ci_side,function,$(1)) $(SIGNOFF) run signoff/$(1).toml --only $(CI_FUNCTION) $(call ci_cores,function,$(1)) \
+	  --out $(CI_OUT)/function_$(1) \
 	  2>&1 | tee $(CI_OUT)/function_$(1).log || { grep -q "Text file busy" $(CI_OUT)/function_$(1).log && \
-	  $(SIGNOFF) run signoff/$(1).toml --only $(CI_FUNCTION) $(call ci_cores,function,$(1)) --out $(CI_OUT)/function_$(1)_again; }
+	  $(call ci_side,function,$(1)) $(SIGNOFF) run signoff/$(1).toml --only $(CI_FUNCTION) $(call ci_cores,function,$(1)) \
+	  --out $(CI_OUT)/function_$(1)_again; }
 
 ci-checks-$(1): ci-early-$(1) ci-targets-$(1) ci-slack-$(1) $(1)-equiv
 
 ci-early-$(1): $(BUILD)/$(1)/$(call ci_last,$(1)).odb $($(1)_LEFS) $($(1)_LIBS_SS) $($(1)_LIBS_TT) $($(1)_LIBS_FF)
-	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/$(call ci_last,$(1)).def $(call ci_cores,early,$(1)) \
-	  --out $(CI_OUT)/early_$(1)
+	$(call ci_side,early,$(1)) $(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/$(call ci_last,$(1)).def \
+	  $(call ci_cores,early,$(1)) --out $(CI_OUT)/early_$(1)
 
 ci-targets-$(1): $(BUILD)/$(1)/$(call ci_last,$(1)).odb
 	CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD)/$(1)/$(call ci_last,$(1)).def CHECK_CHAINS=$(BUILD)/$(1)/scan_chains.txt \
