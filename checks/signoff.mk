@@ -7,8 +7,9 @@ SKEW_LIMIT_PS_ldpc_tile := 60
 .PHONY: signoff signoff-levels own-checks
 signoff: signoff-levels own-checks
 
-# The tile first: the top's run needs the tile's PASS on the same GDS.
-signoff-levels: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
+# The tile first: the top's run needs the tile's PASS on the same GDS, and its timing views at every
+# corner, which the top's flow does not build at TT.
+signoff-levels: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds) ldpc_tile-views
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SIGNOFF_OUT)/$(level) &&) true
 
 own-checks: $(foreach level,$(LEVELS),ci-targets-$(level)) ldpc_tile-skew flat-timing scan-shift reset-four-state \
@@ -71,8 +72,8 @@ flat-timing-fault: $$(SIM_TILE_NETLIST) $$(SIM_TOP_NETLIST)
 # EXCEPTION PREMISES
 # The wiring that the top's false paths inside one clock rest on, checked on the routed netlists of
 # both levels, and once on a top netlist whose first clock gate takes its test enable from scan_en.
-PREMISES_TILE = $(SIM_OUT)/netlists/6_final/ldpc_tile.v
-PREMISES_TOP = $(SIM_OUT)/netlists/6_final/ldpc_top.v
+PREMISES_TILE = $(BUILD)/ldpc_tile/6_final.v
+PREMISES_TOP = $(BUILD)/ldpc_top/6_final.v
 PREMISES_FAULT = $(SIM_OUT)/premises_fault
 
 .PHONY: exception-premises exception-premises-fault
