@@ -1,6 +1,7 @@
 # Flat timing across the hierarchy: the top's final netlist with each tile bound to the tile's final
-# netlist, both with their extracted parasitics, timed in one mode at one corner with the top's
-# constraints. Setup, hold and the skew of clk over every register of both levels, read pin by pin.
+# netlist, both with their extracted parasitics, timed in one mode at one corner with the constraints
+# given (the top's hand-off constraints of the mode, or the top's own). Setup, hold and the skew of
+# clk over every register of both levels, read pin by pin.
 
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)

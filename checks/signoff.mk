@@ -28,23 +28,32 @@ ldpc_tile-skew-%: $(BUILD)/ldpc_tile/6_final.odb
 
 # FLAT TIMING ACROSS THE HIERARCHY
 # Both levels' final netlists and parasitics, each mode at the slow and the fast corner, with the
-# top's constraints; setup, hold and the skew of clk over the registers of both levels.
+# top's hand-off constraints of the mode; setup, hold and the skew of clk over the registers of both
+# levels. The hand-off constraints name the top's own register nearest its mean arrival as the port
+# budgets' reference, as the top's sign-off and its timing views do. Read from the top's constraints
+# directly, the reference would be the register nearest the mean over both levels, most of them in
+# the tiles; make flat-timing-both-levels gives that reading, which is reported and not judged.
 FLAT_OUT := $(BUILD)/checks/flat
-FLAT_SDC = $(ldpc_top_SDC)
+FLAT_SDC =
+flat_sdc = $(or $(FLAT_SDC),$(HANDOFF_OUT)/ldpc_top/ldpc_top_$(1).sdc)
+flat_mode = $(word 1,$(subst -, ,$(1)))
 FLAT_SKEW_LIMIT_PS := 120
 FLAT_MODES := func shift capture
 FLAT_CORNERS := SS FF
 
-.PHONY: flat-timing
+.PHONY: flat-timing flat-timing-both-levels
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 
-flat-timing-%: $$(SIM_TILE_NETLIST) $$(SIM_TOP_NETLIST)
+flat-timing-both-levels:
+	$(MAKE) --no-print-directory -k flat-timing FLAT_SDC=$(ldpc_top_SDC) FLAT_OUT=$(BUILD)/checks/flat_both_levels
+
+flat-timing-%: $$(SIM_TILE_NETLIST) $$(SIM_TOP_NETLIST) $$(call flat_sdc,$$(call flat_mode,$$*))
 	@mkdir -p $(FLAT_OUT)
 	$(ldpc_top_ENV) CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
 	  CHECK_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) CHECK_LIBS='$(call corner_libs,$(word 2,$(subst -, ,$*)))' \
 	  CHECK_TILE_NETLIST=$(SIM_TILE_NETLIST) CHECK_TOP_NETLIST=$(SIM_TOP_NETLIST) \
 	  CHECK_TILE_SPEF=$(BUILD)/ldpc_tile/6_final.spef CHECK_TOP_SPEF=$(BUILD)/ldpc_top/6_final.spef \
-	  CHECK_SDC=$(FLAT_SDC) CHECK_OUT=$(FLAT_OUT) \
+	  CHECK_SDC=$(call flat_sdc,$(call flat_mode,$*)) CHECK_OUT=$(FLAT_OUT) \
 	  $(PNR_RUN) checks/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1 || { tail -5 $(FLAT_OUT)/$*.log; exit 1; }
 	@grep "^flat \|FLAT TIMING" $(FLAT_OUT)/$*.log
 
