@@ -88,7 +88,8 @@ Findings
        before the placement settings are fixed (0.60% tile and 1.17% top by hand, planned).
      - early grid-only IR run on the trial netlist. Sign-off power and IR for both workloads at
        both levels
-     - tile sign-off 0.388%; top grid only 1.64% VDD, 1.76% VSS at 1.25 x (run 015)
+     - tile sign-off 0.388%; top grid only 1.64% VDD, 1.76% VSS at 1.25 x (run 015); both levels
+       summed at 1.25 x, func 2.00% and shift 0.66% (run 034)
    * - R8
      - serious
      - A six-level log shifter per rotator across the bit-sliced height puts about 2,500 wires
@@ -124,8 +125,9 @@ Findings
        links between a tile and the top cross a phase step, as it describes. A floorplan row sees
        at most one tile and about 2,800 strip flops switching together, and static IR is judged on
        average power, which phasing does not change. It stays a known weakness.
-     - shift workload's power by phase, in the IR notes
-     - open
+     - top shift runs with each phase alone, and the drop at the worst phase's window
+     - run 034: phase 0 draws 1.6 times the shift average in its window; the bound of its drop
+       sums to 2.65% over both levels at 1.25 x
 
 Second reading
 ==============

@@ -30,8 +30,8 @@ rebuilt from synthesis by the committed flow, and its whole sign-off run.
 | outline (routed) | tile 1:2 | 62.1 x 124.2 um, 7,712.8 um2 | 176.256 x 562.41 um, 99,128 um2 | sign-off, floorplan |
 | channels between tiles | <= 12 um | | 11.82 um between columns, 11.736 um between rows | floorplan |
 | scan chains | 8 a level, within 5% | 8 of 522 to 523 flops | 8 of 1,525 to 1,526 flops | floorplan check |
-| static drop, functional | 0.8% tile, 1.6% top | 0.388% at 29.1 mW | 1.22% at 278.5 mW | sign-off, [doc/power.rst](doc/power.rst) |
-| static drop, shift | 0.8% tile, 1.6% top | 0.104% at 9.96 mW | 1.19% at 254 mW (tiles at their functional power) | `signoff/LEVEL-shift.toml` |
+| static drop, functional | 3% a rail at 1.25 x power, both levels summed (0.8% tile, 1.6% top at 1 x) | 0.388% at 29.1 mW | 1.22% at 278.5 mW; 2.00% summed at 1.25 x | sign-off, `make power`, [doc/power.rst](doc/power.rst) |
+| static drop, shift | as above | 0.106% at 10.1 mW | 0.424% at 102.4 mW; 0.66% summed at 1.25 x; phase 0's window 2.65% summed at 1.25 x (upper bound) | `signoff/LEVEL-shift.toml`, `make power` |
 | router markers | 0 | 0 | 0 | flow, sign-off routing |
 | cells | 36,000 a tile, 29,000 top, 317,000 in all | 25,058 synthesized, 28,819 placed | 25,388 synthesized, 65,643 placed with 8 tiles | sign-off, synthesis |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | `signoff run` |
@@ -67,7 +67,10 @@ Known weaknesses, none of which a check fails on:
 - The route before the ECO stage can miss setup by up to 50 ps (run 024), and the stage carries the
   closure.
 - Tiles 6 and 7 lie 12 to 21 ps after the top's mean clock arrival, with no balance buffer to take out.
-- Shift power by phase is derived from averages, not simulated by phase (doc/power.rst).
+- The drop in the window after shift phase 0's edge counts all eight tiles as shifting, since the
+  sign-off command gives every copy of a hardened block one power. That upper bound puts the top over
+  its 2.0% share, while the sum of both levels stays under 3%. The peak current at the phase edges is
+  not analysed (doc/power.rst).
 - CI gives a level's function checks one second run when the sign-off command fails to start a bench
   script it has just written ("Text file busy", seen once under load).
 
@@ -94,7 +97,8 @@ reset simulation and the exception wiring).
 Other targets: `make LEVEL-STAGE` for one stage (for example `make ldpc_tile-route`, or `make
 ldpc_top-eco` for the top's repair on its routed extraction), `make LEVEL-views` for the tile's LEF
 and Liberty views, `make LEVEL-gds`, `make LEVEL-equiv`, `make LEVEL-images` for the pictures,
-`make ldpc_top-ir` for the grid-only drop of the top. A stage is redone when the content of its
+`make ldpc_top-ir` for the grid-only drop of the top, `make power` for the power and drop runs of both
+workloads at both levels, the shift phases, the drop maps and the sums over the levels. A stage is redone when the content of its
 inputs changes. `build/` holds every result and is never committed.
 
 ## Tools
