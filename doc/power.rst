@@ -93,7 +93,7 @@ square of about a micron. The scale runs from white (no drop) through yellow and
 limit at the workload's power (0.8% or 5.6 mV for the tile, 1.6% or 11.2 mV for the top). Purple
 marks a drop over it, and grey a square without cells. The command reports each tile at the top as
 one node, so its outline takes one colour. flow/drop_map.py draws them from the command's voltage
-files (make power-images), from the runs in the results table.
+files (make power-images), from the runs of run 034 in the results table.
 
 .. figure:: images/ir_ldpc_tile_func.png
    :width: 260
@@ -201,19 +201,19 @@ the command at a time, also under ``make -j``. Times are those of run 034.
      - time
    * - ``power-runs``
      - every run below, in order
-     - 45 min
+     - 40 min
    * - build/power/ldpc_tile-func, -shift
      - the tile's power and ir, each workload
      - 2.5 min each
    * - build/power/ldpc_top-func, -shift
      - the top's power and ir, each workload
-     - 7.5 min each
+     - 8 min each
    * - build/power/ldpc_top-shift-phase0 to 3
      - the top's power with each phase alone
      - 3 min each
    * - build/power/ldpc_top-shift-worst
      - the top's power and ir at the phase whose window draws the most
-     - 7.5 min
+     - 8 min
    * - ``power-images``
      - the drop maps in doc/images
      - 10 s
