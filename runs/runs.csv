@@ -62,3 +62,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 037,2026-12-25,baa683f,ldpc_top,final,2.5,0.0,2.7,,0,70276.3,0.709,65318,trial 037b: as 037a with ECO margins of 10 ps; worse both sides
 037,2026-12-25,4456532,ldpc_top,final,7.9,0.0,4.0,,0,70424.6,0.710,67255,037c: tiles at the mean, ECO margins 8 and 7 ps, raise; flat func SS -6.7 ps, FF hold -0.0 ps
 037,2026-12-25,9762e4e,ldpc_top,final,13.0,0.0,4.1,,0,70424.4,0.710,67254,037d: committed flow, ECO margins 15 and 7 ps, raise; 16,408 hold cells; flat func SS -1.1 ps, FF hold -0.0 ps
+037,2026-12-25,9762e4e,ldpc_top,cts,-47.5,,8.4,,,,,,trial 037e: tile clock pins 12 ps earlier as tree skew; tree 78 ps later; stopped at the tree stage
+037,2026-12-25,9762e4e,ldpc_top,final,1.0,0.0,3.8,,0,70483.9,0.711,68143,trial 037f: ECO hold margin 9 ps; worse both sides
