@@ -39,4 +39,4 @@ SS does not reach the FF corner, where it counts, with one buffer that delays bo
 
 Rejected: the committed flow aims the tiles at the top's mean again. Run 036 also carried the ECO
 margins and the delay-cell raise of run 037, which are kept. The proposal had a design review
-(doc/design_review.rst, R17 onwards).
+(*Design review*, findings T1 to T7).
