@@ -9,8 +9,11 @@ signoff: signoff-levels own-checks
 
 # The tile first: the top's run needs the tile's PASS on the same GDS, and its timing views at every
 # corner, which the top's flow does not build at TT.
+# SIGNOFF_ARGS passes options to each run, such as --record after a change that moves the figures.
+SIGNOFF_ARGS ?=
+
 signoff-levels: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds) ldpc_tile-views
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SIGNOFF_OUT)/$(level) &&) true
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/$(level) &&) true
 
 own-checks: $(foreach level,$(LEVELS),ci-targets-$(level)) ldpc_tile-skew flat-timing scan-shift reset-four-state \
 	exception-premises gate-checks
