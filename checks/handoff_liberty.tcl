@@ -39,12 +39,18 @@ if {$view eq "flat"} {
     foreach line [split $report \n] {
         set name [string trim $line]
         if {$name eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $name]} continue
+        # An input port that nothing reads (haddr[0], for one) drives a net without a load.
         set pin [get_pins -quiet $name]
+        set loads_needed 2
+        if {![llength $pin]} {
+            set pin [get_ports -quiet $name]
+            set loads_needed 1
+        }
         if {![llength $pin]} {
             fail "unread line in the annotation report: $name"
         }
         set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1} {
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] >= $loads_needed} {
             incr unannotated
         } else {
             incr unloaded
