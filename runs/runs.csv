@@ -50,17 +50,22 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 032,2026-12-25,c6de9a6,ldpc_top,final,15.6,0.0,4.9,0,0,70257.4,0.709,65643,ECO trim aimed at 15 ps; flat setup +4.8 ps at SS and hold +4.3 ps at FF in func
 032,2026-12-25,c6de9a6,ldpc_top,signoff,6.5,,0.1,,0,8193,,,whole sign-off: SIGNOFF PASS (30 checks); power 278.5 mW; drop 1.22% func and 1.19% shift; 0 routing markers
 033,2026-12-25,4456532,ldpc_tile,final,10.2,0.0,5.4,,0,4466.8,0.613,30171,tile rebuilt with the sign-off extractor; layout unchanged; setup and hold within 0.4 ps of its sign-off
-033,2026-12-25,4456532,ldpc_top,global_route,0.9,0.0,1.8,0,,70354.0,0.710,66373,routed stages extracted by the sign-off extractor; 15,489 hold cells at global route
-033,2026-12-25,4456532,ldpc_top,final,13.2,0.0,0.9,,0,70398.8,0.710,67018,sign-off slack on this layout: setup +11.8 ps, hold +0.8 ps; flow within 2 ps in every mode
-034,2026-12-25,4456532,ldpc_top,global_route,4.7,0.0,-13.0,0,,70616.5,0.712,69059,trial: LVT tree with a BUFx16f root; mean arrival 535 ps SS, 343 ps FF; tiles 46 ps early at FF; rejected
-035,2026-12-25,4456532,ldpc_top,global_route,-36.0,-58.7,1.5,0,,70347.4,0.710,66113,trial 035a: framer registers 15 ps early, line registers 15 ps late as tree skew; framer valid paths -36 ps; rejected
-035,2026-12-25,4456532,ldpc_top,global_route,-15.7,-2811.4,-30.4,0,,71048.4,0.717,76937,trial 035b: framer data registers early alone, with the tile lag; tree 165 ps later; stopped
-035,2026-12-25,4456532,ldpc_top,final,11.4,0.0,2.3,,0,70557.1,0.712,70087,trial 035c: framer data -15 ps, line +5 ps; framer hold cells unchanged; rejected
+033,2026-12-25,4456532,ldpc_top,global_route,0.9,0.0,1.8,0,,70354.0,0.710,66373,"routed stages extracted by the sign-off extractor; 15,489 hold cells at global route"
+033,2026-12-25,4456532,ldpc_top,final,13.2,0.0,0.9,,0,70398.8,0.710,67018,"sign-off slack on this layout: setup +11.8 ps, hold +0.8 ps; flow within 2 ps in every mode"
+034,2026-12-25,4456532,ldpc_top,global_route,4.7,0.0,-13.0,0,,70616.5,0.712,69059,"trial: LVT tree with a BUFx16f root; mean arrival 535 ps SS, 343 ps FF; tiles 46 ps early at FF; rejected"
+035,2026-12-25,4456532,ldpc_top,global_route,-36.0,-58.7,1.5,0,,70347.4,0.710,66113,"trial 035a: framer registers 15 ps early, line registers 15 ps late as tree skew; framer valid paths -36 ps; rejected"
+035,2026-12-25,4456532,ldpc_top,global_route,-15.7,-2811.4,-30.4,0,,71048.4,0.717,76937,"trial 035b: framer data registers early alone, with the tile lag; tree 165 ps later; stopped"
+035,2026-12-25,4456532,ldpc_top,final,11.4,0.0,2.3,,0,70557.1,0.712,70087,"trial 035c: framer data -15 ps, line +5 ps; framer hold cells unchanged; rejected"
 035,2026-12-25,4456532,ldpc_top,final,6.2,0.0,-13.8,,0,70588.1,0.712,69022,trial 035d: 035c with the tile lag and run 037 ECO; hold -13.8 ps; rejected
-036,2026-12-25,fd6c427,ldpc_top,global_route,0.4,0.0,-3.9,0,,70036.2,0.707,62280,tiles lag the top's mean 30 ps SS, 12 ps FF; 11,369 hold cells at global route; flat func SS -16.7 ps; rejected
-037,2026-12-25,baa683f,ldpc_top,final,6.7,0.0,3.0,,0,70189.5,0.708,64215,037a: tile lag, ECO margins 8 and 7 ps and the delay-cell raise (529 steps)
+036,2026-12-25,fd6c427,ldpc_top,global_route,0.4,0.0,-3.9,0,,70036.2,0.707,62280,"tiles lag the top's mean 30 ps SS, 12 ps FF; 11,369 hold cells at global route; flat func SS -16.7 ps; rejected"
+037,2026-12-25,baa683f,ldpc_top,final,6.7,0.0,3.0,,0,70189.5,0.708,64215,"037a: tile lag, ECO margins 8 and 7 ps and the delay-cell raise (529 steps)"
 037,2026-12-25,baa683f,ldpc_top,final,2.5,0.0,2.7,,0,70276.3,0.709,65318,trial 037b: as 037a with ECO margins of 10 ps; worse both sides
-037,2026-12-25,4456532,ldpc_top,final,7.9,0.0,4.0,,0,70424.6,0.710,67255,037c: tiles at the mean, ECO margins 8 and 7 ps, raise; flat func SS -6.7 ps, FF hold -0.0 ps
-037,2026-12-25,9762e4e,ldpc_top,final,13.0,0.0,4.1,,0,70424.4,0.710,67254,037d: committed flow, ECO margins 15 and 7 ps, raise; 16,408 hold cells; flat func SS -1.1 ps, FF hold -0.0 ps
+037,2026-12-25,4456532,ldpc_top,final,7.9,0.0,4.0,,0,70424.6,0.710,67255,"037c: tiles at the mean, ECO margins 8 and 7 ps, raise; flat func SS -6.7 ps, FF hold -0.0 ps"
+037,2026-12-25,9762e4e,ldpc_top,final,13.0,0.0,4.1,,0,70424.4,0.710,67254,"037d: committed flow, ECO margins 15 and 7 ps, raise; 16,408 hold cells; flat func SS -1.1 ps, FF hold -0.0 ps"
 037,2026-12-25,9762e4e,ldpc_top,cts,-47.5,,8.4,,,,,,trial 037e: tile clock pins 12 ps earlier as tree skew; tree 78 ps later; stopped at the tree stage
 037,2026-12-25,9762e4e,ldpc_top,final,1.0,0.0,3.8,,0,70483.9,0.711,68143,trial 037f: ECO hold margin 9 ps; worse both sides
+040,2026-12-25,4236efa,ldpc_top,power,,,,,,,,,make power on the layouts of run 037d: func 277.7 mW 1.214%; shift 102.4 mW 0.424%; sums at 1.25 x 2.00% func 0.66% shift 2.65% phase 0 window (bound)
+041,2026-12-26,a3ec58d,ldpc_tile,signoff,10.2,,5.5,,0,4427.3,0.613,28819,"release run from a clean clone: make signoff, SIGNOFF PASS; layout equal to run 012; --release PASS"
+041,2026-12-26,a3ec58d,ldpc_top,global_route,0.9,0.0,1.8,0,,70354.0,0.710,66373,"release run: global route of the committed flow, equal to run 037d"
+041,2026-12-26,a3ec58d,ldpc_top,final,13.0,0.0,4.1,,0,70424.4,0.710,67254,release run: flow final equal to run 037d bit for bit
+041,2026-12-26,a3ec58d,ldpc_top,signoff,11.7,,4.7,,0,8360,,54836,release run: SIGNOFF PASS (28 checks); every own script passes; power 277.7 mW; drop 1.21%
