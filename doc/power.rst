@@ -71,7 +71,8 @@ In the table below, the VDD and VSS columns hold the command's figures at each r
 the rows marked x4, which are four times a measured run (see Shift power by phase). The columns at
 1.25 times the power are computed, and the share is the level's part of 3% at 1.25 times the power.
 A run is named by its folder and the first digits of its layout's DEF hash. Figures in the text are
-those of run 039, on the layouts of run 032.
+those of run 040, on the layouts of run 037d, which release 1.0 rebuilt bit for bit (run 041). Run 039
+gave the same figures within 0.1 points on the layouts of run 032.
 
 .. include:: power_results.inc
 
@@ -93,7 +94,7 @@ square of about a micron. The scale runs from white (no drop) through yellow and
 limit at the workload's power (0.8% or 5.6 mV for the tile, 1.6% or 11.2 mV for the top). Purple
 marks a drop over it, and grey a square without cells. The command reports each tile at the top as
 one node, so its outline takes one colour. flow/drop_map.py draws them from the command's voltage
-files (make power-images), from the runs of run 039 in the results table.
+files (make power-images), from the runs of run 040 in the results table.
 
 .. figure:: images/ir_ldpc_tile_func.png
    :width: 260
@@ -190,7 +191,8 @@ Rerunning
 =========
 
 The targets of mk/power.mk rerun the whole set on the layouts in build/. A top run takes one run of
-the command at a time, also under ``make -j``. Times are those of run 039.
+the command at a time, also under ``make -j``. Times are those of run 039. ``make power`` reads the
+tile's sign-off report of ``make signoff``, so it runs after that.
 
 .. list-table::
    :header-rows: 1
