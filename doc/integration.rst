@@ -7,8 +7,8 @@ copies of the hardened ``ldpc_tile`` and needs nothing else inside. Ports, regis
 timing and reset rule are specified in *Encoder interface*, and the floorplan and budgets behind
 these notes in *SC-LDPC encoder specification*.
 
-Figures marked *planned* are estimates. The measured ones come from the routed layouts of run 032
-(commit c6de9a6), which signed off at both levels.
+Figures marked *planned* are estimates. The measured ones come from the routed layouts of release
+1.0 (run 041, commit a3ec58d), which signed off at both levels, unless a run is named beside them.
 
 
 Hand-off views
@@ -68,21 +68,21 @@ clock pins. The outside registers (the framer's launch registers, the line mappe
 registers, the AHB fabric) are assumed to be clocked at that same mean arrival. The chip's clock
 tree must therefore be balanced to our registers' mean arrival, which means reaching our ``clk`` pin
 earlier than its own registers by the latency below. The figures are the means over the top's own
-registers on the extracted routed layout of run 032, midway between early and late arrival, without
+registers on the extracted routed layout of run 041, midway between early and late arrival, without
 derates (``ldpc_top_clocks.txt``).
 
 =================================================  ========  ========  ========
 clock, at the top's registers                      SS        TT        FF
 =================================================  ========  ========  ========
-``clk`` (func and capture)                         591.0 ps  421.6 ps  325.5 ps
-``hclk`` (func and capture)                        181.0 ps  126.0 ps  95.1 ps
-``shift_clk0`` (shift, top chains and scan_in)     613.1 ps  437.1 ps  336.8 ps
-``shift_clk3`` (shift, scan_out retiming flops)    598.8 ps  434.2 ps  337.8 ps
+``clk`` (func and capture)                         637.9 ps  459.4 ps  357.1 ps
+``hclk`` (func and capture)                        178.4 ps  123.9 ps  93.4 ps
+``shift_clk0`` (shift, top chains and scan_in)     660.8 ps  475.3 ps  368.6 ps
+``shift_clk3`` (shift, scan_out retiming flops)    615.0 ps  450.8 ps  354.0 ps
 =================================================  ========  ========  ========
 
 ``lm_parity`` shows why. Its 45% output delay leaves 677.9 x 0.55 - 20.4 = 352 ps at SS for
 clock-to-Q, the output buffer and the wire from output stage 2, which sits at the east edge. If the
-chip balanced its tree to our ``clk`` pin instead, the 591 ps of latency would come out of those
+chip balanced its tree to our ``clk`` pin instead, the 638 ps of latency would come out of those
 352 ps and the path would fail.
 
 ``hclk`` follows the same convention. In test mode the tester drives ``clk``, ``hclk`` and the four
@@ -295,7 +295,8 @@ Checks of the views
 ===================
 
 ``make handoff-check`` ran on the views of run 032 (see the run record *Hand-off views of both
-levels*):
+levels*), and again on the views of release 1.0 in run 041, where every check passed (Liberty against
+flat timing within 1.05 ps at SS, TT and FF). The figures below are run 032's:
 
 .. list-table::
    :header-rows: 1

@@ -301,6 +301,40 @@ run on run 032's layouts   chain flops  path lengths    result     time
 ``chain-order-fault``      4,177        522 to 523      both fail  11 s
 =========================  ===========  ==============  =========  ======
 
+Run 041 repeated ``scan-shift`` and ``reset-four-state`` on the release layouts, with the same chain
+and path lengths, and both pass.
+
+Flat timing
+===========
+
+``make flat-timing`` times the top's routed netlist with each tile bound to the tile's routed netlist,
+both with their extracted parasitics, in each mode at SS and FF, and judges setup, hold and the skew
+of ``clk`` over every register of both levels against 120 ps. It reads the top's hand-off constraints
+of the mode, whose port budgets count from the top's own register nearest its mean arrival, as the
+top's sign-off and its timing views do (*SC-LDPC encoder specification*, Clocks and modes). Exceptions
+that name a tile pin under ``-from`` or ``-to`` are carried through the pin. ``flat-timing-fault``
+cuts the shift bound into the tiles' inputs to 200 ps and shows the check failing on paths that end
+inside a tile.
+
+``make flat-timing-both-levels`` reads the top's constraints directly, so that the budgets count from
+the register nearest the mean over both levels' registers, three quarters of them in the tiles. That
+reading is reported and not judged. On run 041 it misses setup at SS by 1.1 ps on the framer bits
+and hold at FF by 0.0 ps on a line mapper output, because the tiles' registers lie 9 to 21 ps after
+the top's mean at SS after extraction (run 037).
+
+Run 041, with the hand-off constraints:
+
+=================  ==================  ==================  ==================
+mode, corner       setup               hold                skew
+=================  ==================  ==================  ==================
+func, SS           +13.2 ps            +31.2 ps            82.7 ps
+func, FF           +138.8 ps           +4.4 ps             60.9 ps
+capture, SS        +13.2 ps            +31.2 ps            82.7 ps
+capture, FF        +153.8 ps           +4.4 ps             60.9 ps
+shift, SS          +322.5 ps           +31.2 ps            not judged
+shift, FF          +720.0 ps           +7.7 ps             not judged
+=================  ==================  ==================  ==================
+
 Timing exceptions
 =================
 
