@@ -54,12 +54,12 @@ Verdicts
    HANDOFF LIBERTY PASS ldpc_top_SS.lib / TT / FF, largest difference 1.05 ps
    HANDOFF LEF, GDS, NETLIST, SPEF and SDC PASS on both levels
    release tile: SIGNOFF PASS ldpc_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
-   RELEASE_TOP_LINE
+   release top: SIGNOFF PASS ldpc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The lock check was not applicable in the clone, which has no locked folder beside it; in the
 repository's own checkout the lock check passes (CI runs it). The record check was not compared in
-the ``--record`` runs, and passed (18 of 18 items) in the tile's release run, which compared against
-the file that run 041 had written.
+the ``--record`` runs, and passed in both release runs (18 of 18 items at the tile, 20 of 20 at the top), which compared
+against the file that run 041 had written. The top's release run took 29 minutes.
 
 Figures
 -------

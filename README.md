@@ -11,62 +11,75 @@ and registers are in [doc/interface.rst](doc/interface.rst), and the integration
 
 ## Targets and results
 
-Tile figures come from its whole sign-off run on its rebuilt layout (run 030, the layout of run 012
-rebuilt bit for bit, with the abstract of run 030). Top figures come from run 032 (commit c6de9a6),
-rebuilt from synthesis by the committed flow, and its whole sign-off run.
+Release 1.0. Every figure below comes from run 041: `make signoff` on a clean clone at commit
+a3ec58d, which rebuilt both levels from RTL to GDS, ECO stage included, and ran the whole sign-off
+command on each level and every one of the project's own scripts. The drop figures come from run
+040 (`make power`) on the same layouts. [doc/release.rst](doc/release.rst) gives what the release
+contains.
 
 | target | specification | tile | top | source |
 |---|---|---|---|---|
-| clock, SS 0.63 V 100 C | 677.9 ps (1.475 GHz) | setup +10.2 ps, every mode | setup +6.5 ps (func and capture; `scan_in[7]` into a scan input), every mode | sign-off |
-| hold, FF | >= 0 | +5.5 ps | +0.1 ps (func; a framer bit into input stage 1) | sign-off |
+| clock, SS 0.63 V 100 C | 677.9 ps (1.475 GHz) | setup +10.2 ps, every mode | setup +11.7 ps, every mode | sign-off |
+| hold, FF | >= 0 | +5.5 ps | +4.7 ps (func; a framer bit into input stage 1) | sign-off |
 | throughput | 472 Gb/s a tile, 3,776 Gb/s | 566.46 Gb/s | 4,531.6 Gb/s | bench workload runs |
 | parity latency | <= 7 cycles at the tile | 5 cycles | 9 cycles pin to pin | bench |
 | loop closing | <= 5 cycles | 2 cycles | | specification, bench back_to_back |
-| skew within a tile | 60 ps | 16.2 ps (sign-off), 39.9 ps SS, 30.1 ps TT, 24.8 ps FF over every register clock pin (own script) | | sign-off, `make ldpc_tile-skew` |
-| skew across the hierarchy | 120 ps | | 64.3 ps SS, 59.4 ps FF over every register of both levels | `make flat-timing` |
-| flat timing across the hierarchy | setup and hold met | | setup +4.8 ps at SS, hold +4.3 ps at FF (func and capture); shift met | `make flat-timing` |
+| skew within a tile | 60 ps | 16.2 ps (sign-off), 39.6 ps SS, 29.4 ps TT, 24.1 ps FF over every register clock pin (own script) | | sign-off, `make ldpc_tile-skew` |
+| skew across the hierarchy | 120 ps | | 82.7 ps SS, 60.9 ps FF over every register of both levels | `make flat-timing` |
+| flat timing across the hierarchy | setup and hold met | | setup +13.2 ps at SS, hold +4.4 ps at FF (func and capture); shift met | `make flat-timing` |
 | SLVT share | <= 28% | 0% | 0% | `checks/vt_share.py` |
 | utilization | 62% routed | 61.3% | | sign-off |
-| outline (routed) | tile 1:2 | 62.1 x 124.2 um, 7,712.8 um2 | 176.256 x 562.41 um, 99,128 um2 | sign-off, floorplan |
+| outline (routed) | tile 7,713 um2, top 99,129 um2 (locked) | 62.1 x 124.2 um, 7,712.8 um2 | 176.256 x 562.41 um, 99,128 um2 | sign-off goals |
 | channels between tiles | <= 12 um | | 11.82 um between columns, 11.736 um between rows | floorplan |
-| scan chains | 8 a level, within 5% | 8 of 522 to 523 flops | 8 of 1,525 to 1,526 flops | floorplan check |
-| static drop, functional | 3% a rail at 1.25 x power, both levels summed (0.8% tile, 1.6% top at 1 x) | 0.388% at 29.1 mW | 1.22% at 278.5 mW; 2.00% summed at 1.25 x | sign-off, `make power`, [doc/power.rst](doc/power.rst) |
+| scan chains | 8 a level, within 5% | 8 of 522 to 523 flops | 8 of 1,525 to 1,526 flops | floorplan check, chain order |
+| static drop, functional | 3% a rail at 1.25 x power, both levels summed (0.8% tile, 1.6% top at 1 x) | 0.388% at 29.1 mW | 1.214% at 277.7 mW; 2.00% summed at 1.25 x | sign-off, `make power`, [doc/power.rst](doc/power.rst) |
 | static drop, shift | as above | 0.106% at 10.1 mW | 0.424% at 102.4 mW; 0.66% summed at 1.25 x; phase 0's window 2.65% summed at 1.25 x (upper bound) | `signoff/LEVEL-shift.toml`, `make power` |
 | router markers | 0 | 0 | 0 | flow, sign-off routing |
-| cells | 36,000 a tile, 29,000 top, 317,000 in all | 25,058 synthesized, 28,819 placed | 25,388 synthesized, 65,643 placed with 8 tiles | sign-off, synthesis |
+| cells | 36,000 a tile, 29,000 top, 317,000 in all | 25,058 synthesized, 28,819 placed | 25,380 synthesized, 54,836 placed | sign-off |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | `signoff run` |
 
-![Top layout, routed (run 032): eight tiles in four rows of two, pipeline strips west, middle and east, register slave and test control in the south strip](doc/images/ldpc_top_routed.png)
+![Top layout, routed (run 037d, the layout of release 1.0): eight tiles in four rows of two, pipeline strips west, middle and east, register slave and test control in the south strip](doc/images/ldpc_top_routed.png)
 
 ## Status
 
-**Both levels are signed off.** The tile's whole sign-off run gives SIGNOFF PASS in func, shift
-and capture at SS, TT and FF (run 030, with the figures of run 012), and so does the top's, with the
-hardened tile (run 032, commit c6de9a6). `signoff/pending` lists nothing open. The closure of the top
-is told in run records 018, 028 and 029: input stage 1 without logic behind the framer pins, hold
-repair of the port paths at global route, a scripted ECO stage on the routed extraction that trims
-the port paths' delay cells and rebalances the tiles, buffers at the input pins, the clock muxes'
-select repaired, the lockup latches added by the stitching, bounded shift crossings and a tile
-abstract with real metal along its edge.
+**Both levels are signed off** in func, shift and capture at SS, TT and FF, and every own script
+passes (run 041). `signoff/pending` lists nothing open. The closure of the top is told in run records
+018, 028, 029 and 033 to 037. Since run 032 the flow's routed stages are extracted by the sign-off
+extractor, so that the flow's final timing agrees with sign-off's within 2 ps in every mode (run 033),
+and the ECO stage steps delay cells up where an endpoint holds short and setup has room (run 037).
+Three attempts at the top's clock structure (an LVT tree, port registers clocked apart from the mean
+as tree skew, tiles lagging the top) did not beat it and are recorded with their causes (runs 034 to
+036).
 
-Closed: both benches with 100% line and branch coverage and mutants over the bars, equivalence of
+Closed: both benches with 100% line and branch coverage and mutants over the bars; equivalence of
 both levels' routed netlists to the RTL (the top's by way of its placed netlist and the one after the
-tree), the floorplan and scan targets, routing layers, SLVT share, skew within the tile and across the
-hierarchy, flat timing, the static drop of both levels for both workloads, and the wiring that the
-top's false paths inside one clock rest on (`make exception-premises`, doc/verification.rst). The
-scan shift simulation (`make scan-shift`) and the four-state reset simulation (`make
-reset-four-state`) pass on the routed netlists of the tile and the top (run 032).
+tree); the floorplan and scan targets, routing layers and SLVT share; skew within the tile and across
+the hierarchy; flat timing; the static drop of both levels for both workloads; the wiring behind the
+top's false paths inside one clock (`make exception-premises`); the scan shift simulation through
+every chain and the four-state reset simulation on the routed netlists; the clock gate checks
+(`make gate-checks`); the hand-off views and their checks (`make handoff`, `make handoff-check`,
+[doc/integration.rst](doc/integration.rst)); and `signoff run --release` on both levels
+(SIGNOFF PASS at both levels in run 041, with 27 and 29 checks passed).
 
-Known weaknesses, none of which a check fails on:
+Missed aims and known weaknesses, none of which a check fails on:
 
-- The top's hold at FF passes by 0.1 ps, on a framer bit into input stage 1; the flow, which times
-  both corners in one session, reads that bit about 5 ps better.
-- The top carries about 14,100 hold delay cells, where the plan hoped for few. Each framer bit needs
-  its delay between a hold bound at FF and a setup bound at SS about a tenth of the tree's latency
-  apart.
-- The route before the ECO stage can miss setup by up to 50 ps (run 024), and the stage carries the
-  closure.
-- Tiles 6 and 7 lie 12 to 21 ps after the top's mean clock arrival, with no balance buffer to take out.
+- The top's hold at FF is +4.7 ps at sign-off, short of the 5 ps that the tile keeps. The worst
+  framer bits have over 30 ps of setup left, but the ECO stage routes their nets again after it has
+  judged them, which takes back about 3 ps (run 037).
+- The top carries 16,408 hold delay cells, where review finding R3 hoped for few and the closure aimed
+  at a few thousand. Every framer bit needs the 5% derates over the whole tree (about 34 ps at FF) and
+  8 ps of uncertainty, more than the largest delay cell, because no clock path is credited against the
+  register that the port budgets count from (run 035). The tree builder also places the tiles about
+  15 ps earlier against the top at FF than at SS, so the parity out of the tiles needs delay at FF
+  (run 036).
+- After extraction the tiles' registers lie 9 to 21 ps after the top's mean at SS, and tiles 2 to 7
+  carry no balance buffer that the ECO stage could remove. Read flat against the mean over both
+  levels' registers instead of the top's own (`make flat-timing-both-levels`, reported and not
+  judged), the framer bits miss setup at SS by 1.1 ps and the line mapper's outputs hold at FF by
+  -0.0 ps.
+- Six mutants of the top and two of the tile survive the sign-off command's benches, which may not
+  look inside the design. The gate checks catch seven of them from the specification; the eighth
+  (top 105) cannot be caught at the top (doc/verification.rst).
 - The drop in the window after shift phase 0's edge counts all eight tiles as shifting, since the
   sign-off command gives every copy of a hardened block one power. That upper bound puts the top over
   its 2.0% share, while the sum of both levels stays under 3%. The peak current at the phase edges is
@@ -78,6 +91,17 @@ RTL freeze was declared at commit 5bb2b3b. Two later RTL changes carry their rea
 messages: input stage 1 registers the framer pins with no logic in between (run 016's timing
 report, commit 1ea413f), and the top's lockup latches moved from the RTL into the scan stitching
 (sign-off's equiv and rtl checks, commit 990a977).
+
+## Size
+
+The placed total over both levels is 8 x 28,819 + 54,836 = 285,388 cells (run 041), 10% under the
+estimate of 317,000. Nothing is padded and no function is cut. The estimate took 36,000 cells a tile
+at P = 5 with a staged rotate shifter. P stands at 6, the top of its range (24,541 cells at the first
+synthesis against 22,854 at P = 5), and each rotator selects among its lane's five fixed shifts with
+a one-hot AND-OR per output bit, which saves roughly 3 cells a bit over a six-level staged shifter,
+about 4,600 cells a tile. The corrected planned size is therefore 8 x about 29,000 for the tiles (the
+synthesized 25,058 and the 15% that scan, the tree and repair add) and about 55,000 for the top, whose
+25,380 synthesized cells carry 16,408 hold delay cells and the port buffers, about 287,000 in all.
 
 ## Building and testing
 
@@ -93,13 +117,16 @@ timing exceptions, the clock gate checks of both benches on the RTL (`make gate-
 own check once on a bad input. `make signoff` rebuilds both levels to GDS and runs the whole sign-off
 command on each, the tile first, then the project's own scripts (tile skew at every corner, flat
 timing across the hierarchy, the scan shift simulation, the four-state reset simulation, the
-exception wiring and the gate checks).
+exception wiring and the gate checks). After a change that moves the sign-off figures, `make signoff
+SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which the sign-off command's record check compares
+against.
 
 Other targets: `make LEVEL-STAGE` for one stage (for example `make ldpc_tile-route`, or `make
 ldpc_top-eco` for the top's repair on its routed extraction), `make LEVEL-views` for the tile's LEF
 and Liberty views, `make LEVEL-gds`, `make LEVEL-equiv`, `make LEVEL-images` for the pictures,
-`make ldpc_top-ir` for the grid-only drop of the top, `make power` for the power and drop runs of both
-workloads at both levels, the shift phases, the drop maps and the sums over the levels. `make handoff`
+`make ldpc_top-ir` for the grid-only drop of the top, `make power` (after `make signoff`) for the power
+and drop runs of both workloads at both levels, the shift phases, the drop maps and the sums over the
+levels, and `make flat-timing-both-levels` for the flat reading against both levels' registers. `make handoff`
 writes the views for chip integration (GDS, LEF, Liberty, netlists, SPEF, SDC of each mode, with a
 manifest) into `build/handoff/`, and `make handoff-check` checks each of them once; the integration
 notes describe them. A stage is redone when the content of its inputs changes. `build/` holds every
@@ -129,5 +156,5 @@ constraints in `constraints/` use OpenROAD's commands only.
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `designs/` | design descriptions that the sign-off command reads |
 | `runs/` | run table, run records and the sign-off record |
-| `doc/` | specification, interface, integration notes, design review, verification |
+| `doc/` | specification, interface, integration notes, design review, verification, power, release notes |
 | `tools/` | tool include, synthesis script, hooks, equivalence and simulation rules |
