@@ -34,3 +34,92 @@ eco-patch-current:
 	  { cat $(ECO_OUT)/make_patch.log; exit 1; }
 	@cmp $(ECO_PATCH) $(ECO_OUT)/amendment.patch || { echo "eco-patch-current: $(ECO_PATCH) is stale"; exit 1; }
 	@echo "eco-patch-current: $(ECO_PATCH) is what eco/make_patch.sh writes"
+
+# SYNTHESIS OF A PATCHED TREE
+# The tile from a tree's RTL, as the flow's synthesis step runs it, into a folder of its own. Until the
+# layout ECO writes its netlist, the netlist checks below are run on this one.
+ECO_SYNTH := $(BUILD)/eco_synth
+ECO_THREADS := 4
+
+# $(1): tree, $(2): output folder
+eco_synth_run = $(ldpc_tile_ENV) FLOW_BUILD=$(2) FLOW_THREADS=$(ECO_THREADS) FLOW_TOP=ldpc_tile FLOW_OUTPUT=1_synth \
+	FLOW_RTL='$(addprefix $(1)/,$(ldpc_tile_RTL))' $(SYNTH_RUN)
+
+$(ECO_SYNTH)/amended/1_synth.v: $(ECO_TREE)/.patched $(SYNTH_SCRIPT) $(ldpc_tile_SDC)
+	@mkdir -p $(@D)/reports
+	@echo "== ldpc_tile synthesis of the patched tree"
+	@$(call eco_synth_run,$(ECO_TREE),$(@D)) > $(@D)/synth.log 2>&1 || { tail -5 $(@D)/synth.log; exit 1; }
+	@test -s $@
+
+# AMENDMENT CHECK
+# The amendment is typed into the check, which reads release 1.1's package for every other entry. It
+# judges a tree's package against release 1.1's, and the parity of one block with bit 0 of column 13
+# alone on the tree's model and on a tile netlist, by default the one that the layout ECO writes.
+ECO_TILE_NETLIST = $(BUILD)/ldpc_tile_eco/6_final.v
+ECO_AMENDMENT_WORK = $(ECO_OUT)/amendment
+ECO_RELEASE_PACKAGE := $(ECO_OUT)/release/ldpc_code_pkg.sv
+ECO_CHECK_INPUTS := eco/check_amendment.py eco/amendment_tb.sv $(ECO_RELEASE_PACKAGE) $(SIM_KIT_COPY)/done
+
+$(ECO_RELEASE_PACKAGE): mk/eco_patch.mk
+	@mkdir -p $(@D)
+	@git show $(ECO_RELEASE):rtl/ldpc_code_pkg.sv > $@
+
+# $(1): tree, $(2): tile netlist, $(3): work folder
+eco_amendment_run = python3 eco/check_amendment.py --release-package $(ECO_RELEASE_PACKAGE) \
+	--package $(1)/rtl/ldpc_code_pkg.sv --model $(1)/model --netlist $(2) --bench eco/amendment_tb.sv --work $(3) \
+	-- $(ECO_SIM)
+
+.PHONY: eco-amendment-check eco-amendment-check-synth
+eco-amendment-check: $(ECO_TREE)/.patched $(ECO_CHECK_INPUTS)
+	@$(call eco_amendment_run,$(ECO_TREE),$(ECO_TILE_NETLIST),$(ECO_AMENDMENT_WORK))
+
+eco-amendment-check-synth: $(ECO_SYNTH)/amended/1_synth.v
+	@$(MAKE) --no-print-directory eco-amendment-check ECO_TILE_NETLIST=$< ECO_AMENDMENT_WORK=$(ECO_OUT)/amendment_synth
+
+# FAULTS OF THE AMENDMENT CHECK
+# Each fault changes the amended entry in a copy of the patched tree's generator, which then writes the
+# package again, and the tile is synthesized from it. Its target passes only if the check fails on the
+# package, the model and the netlist alike, each with a line that names the fault.
+ECO_FAULTS := circulant0 reversed
+eco_fault_edit_circulant0 := s/^    (13, 1): 13,$$/    (13, 0): 13,/
+eco_fault_change_circulant0 := INFO_SHIFT[13][0] changes 47 -> 13
+eco_fault_table_circulant0 := 13 in circulant 0 of column 13
+eco_fault_edit_reversed := s/^    (13, 1): 13,$$/    (13, 1): 51,/
+eco_fault_change_reversed := INFO_SHIFT[13][1] changes 45 -> 51
+eco_fault_table_reversed := 51 in circulant 1
+
+$(ECO_OUT)/fault_%/.faulted: $(ECO_TREE)/.patched
+	@rm -rf $(@D)
+	@cp -a $(ECO_TREE) $(@D)
+	@rm $(@D)/.patched
+	@sed -i '$(eco_fault_edit_$*)' $(@D)/model/code_table.py
+	@! cmp -s $(ECO_TREE)/model/code_table.py $(@D)/model/code_table.py || \
+	  { echo "eco fault $*: no amended entry to change"; exit 1; }
+	@cd $(@D) && PYTHONDONTWRITEBYTECODE=1 python3 model/code_table.py --emit rtl/ldpc_code_pkg.sv > /dev/null
+	@touch $@
+
+$(ECO_SYNTH)/fault_%/1_synth.v: $(ECO_OUT)/fault_%/.faulted $(SYNTH_SCRIPT) $(ldpc_tile_SDC)
+	@mkdir -p $(@D)/reports
+	@echo "== ldpc_tile synthesis with fault $*"
+	@$(call eco_synth_run,$(ECO_OUT)/fault_$*,$(@D)) > $(@D)/synth.log 2>&1 || { tail -5 $(@D)/synth.log; exit 1; }
+	@test -s $@
+
+# $(1): fault
+define eco_fault_rules
+.PHONY: eco-amendment-check-fault-$(1)
+eco-amendment-check-fault-$(1): $(ECO_SYNTH)/fault_$(1)/1_synth.v $(ECO_CHECK_INPUTS)
+	@if $$(call eco_amendment_run,$(ECO_OUT)/fault_$(1),$(ECO_SYNTH)/fault_$(1)/1_synth.v,$(ECO_OUT)/check_fault_$(1)) \
+	  > $(ECO_OUT)/check_fault_$(1).log 2>&1; then \
+	  cat $(ECO_OUT)/check_fault_$(1).log; echo "$$@: the check passed $$(eco_fault_table_$(1))"; exit 1; fi
+	@grep -F "AMENDMENT CHECK FAIL: package, model, netlist" $(ECO_OUT)/check_fault_$(1).log || \
+	  { cat $(ECO_OUT)/check_fault_$(1).log; echo "$$@: the check did not fail on all three"; exit 1; }
+	@for line in "package: $$(eco_fault_change_$(1))" "model: the parity is that of $$(eco_fault_table_$(1))" \
+	    "netlist: the parity is that of $$(eco_fault_table_$(1))"; do \
+	  grep -F "$$$$line" $(ECO_OUT)/check_fault_$(1).log || \
+	    { cat $(ECO_OUT)/check_fault_$(1).log; echo "$$@: no line \"$$$$line\""; exit 1; }; \
+	done
+	@echo "$$@: the check found $$(eco_fault_table_$(1))"
+endef
+
+$(foreach fault,$(ECO_FAULTS),$(eval $(call eco_fault_rules,$(fault))))
+
