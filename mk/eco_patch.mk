@@ -123,3 +123,50 @@ endef
 
 $(foreach fault,$(ECO_FAULTS),$(eval $(call eco_fault_rules,$(fault))))
 
+# TILE TESTBENCH ON THE AMENDED TABLE
+# The tile testbench of the patched tree, with its amended vectors, run in the tree on a tile netlist.
+# eco-bench-release-netlist-fails runs it on release 1.1's tile netlist and passes only if it fails there
+# on parity. Release 1.1's own bench must first pass on that netlist, so that a failure of the netlist's
+# run itself is not taken for the amendment. eco-bench-eco-netlist runs every run of the tile's bench on
+# ECO_TILE_NETLIST, each of which must pass.
+ECO_RELEASE_TILE_NETLIST := $(BUILD)/ldpc_tile/6_final.v
+ECO_BENCH_FILES := rtl/ldpc_code_pkg.sv tb/ldpc_ref_pkg.sv tb/ldpc_gate_pkg.sv tb/ldpc_tile_tb.sv
+ECO_BENCH_RUN := +test=vectors
+ECO_BENCH_OUT := $(abspath $(ECO_OUT))/bench
+ECO_BENCH_PARITY := (parity of block|model vector block) [0-9]+: got [0-9a-f]+ expected [0-9a-f]+$$
+
+.PHONY: eco-bench-release-netlist-fails eco-bench-eco-netlist eco-bench-eco-netlist-synth
+eco-bench-release-netlist-fails: $(ECO_TREE)/.patched $(SIM_KIT_COPY)/done
+	@mkdir -p $(ECO_BENCH_OUT)
+	@test -s $(ECO_RELEASE_TILE_NETLIST) || { echo "$@: no netlist $(ECO_RELEASE_TILE_NETLIST)"; exit 1; }
+	@$(ECO_SIM) ldpc_tile_tb $(ECO_BENCH_FILES) $(ECO_RELEASE_TILE_NETLIST) $(ECO_BENCH_RUN) \
+	  > $(ECO_BENCH_OUT)/release_bench.log 2>&1 && grep -q "^BENCH PASS" $(ECO_BENCH_OUT)/release_bench.log || \
+	  { tail -5 $(ECO_BENCH_OUT)/release_bench.log; echo "$@: release 1.1's bench fails on its own netlist"; exit 1; }
+	@echo "$@: release 1.1's bench passes on $(ECO_RELEASE_TILE_NETLIST): $$(grep '^test ' $(ECO_BENCH_OUT)/release_bench.log)"
+	@if cd $(ECO_TREE) && $(ECO_SIM) ldpc_tile_tb $(ECO_BENCH_FILES) $(ECO_RELEASE_TILE_NETLIST) $(ECO_BENCH_RUN) \
+	  > $(ECO_BENCH_OUT)/amended_bench.log 2>&1; then \
+	  tail -3 $(ECO_BENCH_OUT)/amended_bench.log; echo "$@: the amended bench passed release 1.1's netlist"; exit 1; fi
+	@grep -q "^BENCH FAIL" $(ECO_BENCH_OUT)/amended_bench.log && \
+	  grep -m 1 -E "^[0-9.]+ ns, edge [0-9]+: $(ECO_BENCH_PARITY)" $(ECO_BENCH_OUT)/amended_bench.log || \
+	  { tail -5 $(ECO_BENCH_OUT)/amended_bench.log; echo "$@: the amended bench failed, but not on parity"; exit 1; }
+	@echo "$@: the amended bench fails on release 1.1's netlist on parity"
+
+eco-bench-eco-netlist: $(ECO_TREE)/.patched $(SIM_KIT_COPY)/done
+	@mkdir -p $(ECO_BENCH_OUT)
+	@test -s $(ECO_TILE_NETLIST) || { echo "$@: no netlist $(ECO_TILE_NETLIST)"; exit 1; }
+	@netlist=$(abspath $(ECO_TILE_NETLIST)); \
+	python3 -c "import json; print('\n'.join(json.load(open('$(ECO_TREE)/designs/ldpc_tile.json'))['bench']['plusargs']))" \
+	  > $(ECO_BENCH_OUT)/runs.txt; \
+	test -s $(ECO_BENCH_OUT)/runs.txt; \
+	failed=0; \
+	while read -r run; do \
+	  name=$$(echo $$run | tr -d '+' | tr ' =' ',_'); \
+	  (cd $(ECO_TREE) && $(ECO_SIM) ldpc_tile_tb $(ECO_BENCH_FILES) $$netlist $$run) > $(ECO_BENCH_OUT)/eco_$$name.log 2>&1 \
+	    && grep -q "^BENCH PASS" $(ECO_BENCH_OUT)/eco_$$name.log && ! grep -q "^BENCH FAIL" $(ECO_BENCH_OUT)/eco_$$name.log \
+	    && echo "$@: $$run passes" || { echo "$@: $$run FAILS, see $(ECO_BENCH_OUT)/eco_$$name.log"; failed=1; }; \
+	done < $(ECO_BENCH_OUT)/runs.txt; \
+	test $$failed = 0
+
+eco-bench-eco-netlist-synth: $(ECO_SYNTH)/amended/1_synth.v
+	@$(MAKE) --no-print-directory eco-bench-eco-netlist ECO_TILE_NETLIST=$<
+
