@@ -170,3 +170,42 @@ eco-bench-eco-netlist: $(ECO_TREE)/.patched $(SIM_KIT_COPY)/done
 eco-bench-eco-netlist-synth: $(ECO_SYNTH)/amended/1_synth.v
 	@$(MAKE) --no-print-directory eco-bench-eco-netlist ECO_TILE_NETLIST=$<
 
+# MODEL CHECK OF THE AMENDED VECTORS
+# The patched tree's generator check and the model's own random chain, then every chain of the tree's
+# tile vectors against the tree's parity-check matrix. The fault puts release 1.1's parity of one block
+# (block 1 of chain 1, the sixth block of the file) into a copy of the vectors, and its target passes
+# only if the check fails on that chain at that block.
+ECO_MODEL_OUT := $(ECO_OUT)/model_check
+ECO_MODEL_FAULT_BLOCK := 5
+ECO_MODEL_FAULT_SEEN := chain 1, 5 blocks: [0-9]+ of 25 checks fail, first at block 1 row
+
+.PHONY: eco-model-check eco-model-check-fault
+eco-model-check: $(ECO_TREE)/.patched eco/check_vectors.py
+	@cd $(ECO_TREE) && PYTHONDONTWRITEBYTECODE=1 python3 model/code_table.py --check
+	@cd $(ECO_TREE) && PYTHONDONTWRITEBYTECODE=1 python3 model/ldpc_model.py
+	@python3 eco/check_vectors.py --model $(ECO_TREE)/model --cases $(ECO_TREE)/tests/cases
+
+eco-model-check-fault: $(ECO_TREE)/.patched eco/check_vectors.py
+	@mkdir -p $(ECO_MODEL_OUT)/cases
+	@cp $(ECO_TREE)/tests/cases/tile_beats.hex $(ECO_MODEL_OUT)/cases/
+	@git show $(ECO_RELEASE):tests/cases/tile_parity.hex > $(ECO_MODEL_OUT)/release_parity.hex
+	@awk -v block=$(ECO_MODEL_FAULT_BLOCK) 'FNR == NR { if (!/^\/\//) release[count++] = $$0; next } \
+	  !/^\/\// { if (seen++ == block) $$0 = release[block] } { print }' \
+	  $(ECO_MODEL_OUT)/release_parity.hex $(ECO_TREE)/tests/cases/tile_parity.hex > $(ECO_MODEL_OUT)/cases/tile_parity.hex
+	@test "$$(diff $(ECO_TREE)/tests/cases/tile_parity.hex $(ECO_MODEL_OUT)/cases/tile_parity.hex | grep -c '^>')" = 1 || \
+	  { echo "$@: not exactly one block of parity changed"; exit 1; }
+	@if python3 eco/check_vectors.py --model $(ECO_TREE)/model --cases $(ECO_MODEL_OUT)/cases \
+	  > $(ECO_MODEL_OUT)/fault.log 2>&1; then \
+	  cat $(ECO_MODEL_OUT)/fault.log; echo "$@: the check passed release 1.1's parity of a block"; exit 1; fi
+	@grep -E "^$(ECO_MODEL_FAULT_SEEN)" $(ECO_MODEL_OUT)/fault.log || \
+	  { cat $(ECO_MODEL_OUT)/fault.log; echo "$@: the changed block is not the one named"; exit 1; }
+	@grep "^VECTOR CHECK FAIL: 1 of 4 chains" $(ECO_MODEL_OUT)/fault.log || \
+	  { cat $(ECO_MODEL_OUT)/fault.log; echo "$@: other chains fail too"; exit 1; }
+	@echo "$@: release 1.1's parity of block 1 of chain 1 was found"
+
+# EVERY CHECK OF THE PATCH
+# With the resynthesized patched tile in place of the layout ECO's netlist, which eco-amendment-check
+# and eco-bench-eco-netlist take once it is written.
+.PHONY: eco-patch-checks
+eco-patch-checks: eco-patch-current eco-amendment-check-synth $(addprefix eco-amendment-check-fault-,$(ECO_FAULTS)) \
+	eco-bench-release-netlist-fails eco-bench-eco-netlist-synth eco-model-check eco-model-check-fault
