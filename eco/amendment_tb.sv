@@ -1,8 +1,9 @@
-// Directed testbench of the tile: one block with a single information bit set, and the parity it gives.
+// Directed testbench of the tile: chains of one block with a single information bit set, and their parity.
 module eco_amendment_tb;
 
   localparam int BEATS = 5;
   localparam int RESET_CYCLES = 4;
+  localparam int GAP_CYCLES = 8;         // after each block, so that every chain ends alone
   localparam int WAIT_CYCLES = 16;       // after the last beat; the tile takes 5
   localparam real HALF_PERIOD_NS = 0.5;
 
@@ -40,8 +41,8 @@ module eco_amendment_tb;
   always @(posedge clk)
     if (running) begin
       if (out_valid === 1'b1) begin
+        $display("AMENDMENT PARITY %0d %h", blocks, out_parity);
         blocks++;
-        $display("AMENDMENT PARITY %h", out_parity);
       end else if (out_valid !== 1'b0) begin
         $display("AMENDMENT BENCH FAIL: out_valid is %b", out_valid);
         $finish;
@@ -49,12 +50,14 @@ module eco_amendment_tb;
     end
 
   // STIMULUS
-  // The set bit is given as the beat that carries it and its place in in_data.
+  // Block n has bit (first + n) of in_data set in its beat number beat, for n = 0 to count - 1.
   initial begin
     int beat;
-    int position;
-    if (!$value$plusargs("beat=%d", beat) || !$value$plusargs("bit=%d", position)) begin
-      $display("AMENDMENT BENCH FAIL: +beat and +bit are needed");
+    int first;
+    int count;
+    if (!$value$plusargs("beat=%d", beat) || !$value$plusargs("bit=%d", first) ||
+        !$value$plusargs("count=%d", count)) begin
+      $display("AMENDMENT BENCH FAIL: +beat, +bit and +count are needed");
       $finish;
     end
 
@@ -63,21 +66,24 @@ module eco_amendment_tb;
     @(negedge clk);
     running = 1'b1;
 
-    for (int k = 0; k < BEATS; k++) begin
-      in_valid = 1'b1;
-      in_start = k == 0;
+    for (int n = 0; n < count; n++) begin
+      for (int k = 0; k < BEATS; k++) begin
+        in_valid = 1'b1;
+        in_start = k == 0;
+        in_data = '0;
+        if (k == beat)
+          in_data[first + n] = 1'b1;
+        @(negedge clk);
+      end
+      in_valid = 1'b0;
+      in_start = 1'b0;
       in_data = '0;
-      if (k == beat)
-        in_data[position] = 1'b1;
-      @(negedge clk);
+      repeat (GAP_CYCLES) @(negedge clk);
     end
-    in_valid = 1'b0;
-    in_start = 1'b0;
-    in_data = '0;
 
     repeat (WAIT_CYCLES) @(negedge clk);
-    if (blocks != 1)
-      $display("AMENDMENT BENCH FAIL: %0d blocks came out, one was sent", blocks);
+    if (blocks != count)
+      $display("AMENDMENT BENCH FAIL: %0d blocks came out, %0d were sent", blocks, count);
     else
       $display("AMENDMENT BENCH DONE");
     $finish;

@@ -21,7 +21,8 @@ OTHERS = [
     ("13 in circulant 0 of column 13", {(COLUMN, 0): 13}),
 ]
 
-# The input: bit 0 of column 13, alone in one block.
+# The input: bit 0 of column 13, alone in one block. Every other bit of the column is then sent alone in a
+# block of its own too, since each bit of the rotated column has a pin of its own in the netlist.
 INPUT_BIT = 0
 
 PARAMETER = re.compile(r"localparam\s+int\s+(\w+)\s*((?:\[\w+\]\s*)*)=\s*([^;]*);")
@@ -127,13 +128,13 @@ class Code:
         mask = (1 << self.z) - 1
         return ((value >> shift) | (value << (self.z - shift))) & mask
 
-    def rows_of(self, amendments):
+    def rows_of(self, amendments, bit):
         rows = [0] * self.rows
         for rotator, offset in enumerate(self.offset[COLUMN]):
             if offset != 0:
                 continue
             shift = amendments.get((COLUMN, rotator), self.shift[COLUMN][rotator])
-            rows[self.row[COLUMN][rotator]] ^= self.rotate(1 << INPUT_BIT, shift)
+            rows[self.row[COLUMN][rotator]] ^= self.rotate(1 << bit, shift)
         return rows
 
     def parity_of(self, rows):
@@ -160,12 +161,16 @@ class Code:
             rows[self.rows - 1] ^= rows[row]
         return rows
 
-    def pack(self, parity):
+    def word(self, amendments, bit):
+        parity = self.parity_of(self.rows_of(amendments, bit))
         return sum(value << (column * self.z) for column, value in enumerate(parity))
 
     def unpack(self, word):
         mask = (1 << self.z) - 1
         return [(word >> (column * self.z)) & mask for column in range(self.parity_columns)]
+
+
+AMENDMENT = {(COLUMN, ROTATOR): AMENDED_SHIFT}
 
 
 def bits(value):
@@ -176,45 +181,65 @@ def listing(rows):
     return ", ".join(f"{row} {bits(value)}" for row, value in enumerate(rows))
 
 
-def judge(label, code, word):
-    expected_rows = code.rows_of({(COLUMN, ROTATOR): AMENDED_SHIFT})
-    expected = code.pack(code.parity_of(expected_rows))
+# words[b]: the parity of the block that held bit b of the column alone.
+def judge(label, code, words):
+    good = True
+    expected_rows = code.rows_of(AMENDMENT, INPUT_BIT)
+    word = words[INPUT_BIT]
     rows = code.rows_from(code.unpack(word))
-    print(f"{label}: own-block rows from the parity, bits of each: {listing(rows)}")
-    if word == expected:
-        print(f"{label}: PASS")
-        return True
-    for row, (seen, due) in enumerate(zip(rows, expected_rows)):
-        if seen != due:
-            print(f"{label}: row {row} takes bits {bits(seen)} of column {COLUMN}, {bits(due)} are due")
-    for name, amendments in OTHERS:
-        if word == code.pack(code.parity_of(code.rows_of(amendments))):
-            print(f"{label}: the parity is that of {name}")
-    print(f"{label}: FAIL")
-    return False
+    print(f"{label}: bit {INPUT_BIT} alone, own-block rows from the parity: {listing(rows)}")
+    if word != code.word(AMENDMENT, INPUT_BIT):
+        good = False
+        for row, (seen, due) in enumerate(zip(rows, expected_rows)):
+            if seen != due:
+                print(f"{label}: row {row} takes bits {bits(seen)} of column {COLUMN}, {bits(due)} are due")
+        for name, amendments in OTHERS:
+            if word == code.word(amendments, INPUT_BIT):
+                print(f"{label}: the parity is that of {name}")
+
+    misses = [bit for bit in range(code.z) if words[bit] != code.word(AMENDMENT, bit)]
+    print(f"{label}: {code.z - len(misses)} of {code.z} bits of column {COLUMN}, each alone, give the amended parity")
+    if misses:
+        good = False
+        shown = ", ".join(str(bit) for bit in misses[:8]) + (", ..." if len(misses) > 8 else "")
+        print(f"{label}: misses at bits {shown}")
+    print(f"{label}: {'PASS' if good else 'FAIL'}")
+    return good
 
 
 # MODEL
 MODEL_RUN = """
 import ldpc_model
-columns = [0] * {columns}
-columns[{column}] = 1 << {bit}
-print("MODEL PARITY %x" % ldpc_model.packed_parity(ldpc_model.encode_chain([columns])[0]))
+for bit in range({z}):
+    columns = [0] * {columns}
+    columns[{column}] = 1 << bit
+    print("MODEL PARITY %d %x" % (bit, ldpc_model.packed_parity(ldpc_model.encode_chain([columns])[0])))
 """
 
 
+def parities(text, pattern, count):
+    """The parity words of bits 0 to count - 1, or None where a bit is missing or unknown."""
+    found = re.findall(pattern, text, re.M)
+    if [int(bit) for bit, _ in found] != list(range(count)):
+        return None
+    if not all(re.fullmatch(r"[0-9a-f]+", word) for _, word in found):
+        return None
+    return [int(word, 16) for _, word in found]
+
+
 def run_model(folder, code, work):
-    script = MODEL_RUN.format(columns=code.columns, column=COLUMN, bit=INPUT_BIT)
+    script = MODEL_RUN.format(z=code.z, columns=code.columns, column=COLUMN)
     environment = dict(os.environ, PYTHONDONTWRITEBYTECODE="1")
     result = subprocess.run([sys.executable, "-c", script], cwd=folder, env=environment,
                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    (work / "model.log").write_text(result.stdout)
-    found = re.findall(r"^MODEL PARITY ([0-9a-f]+)$", result.stdout, re.M)
-    if result.returncode != 0 or len(found) != 1:
-        print(f"model: the model in {folder} gave no parity (exit {result.returncode}), see {work / 'model.log'}")
+    log = work / "model.log"
+    log.write_text(result.stdout)
+    words = parities(result.stdout, r"^MODEL PARITY (\d+) (\S+)$", code.z)
+    if result.returncode != 0 or words is None:
+        print(f"model: the model in {folder} gave no parity for every bit (exit {result.returncode}), see {log}")
         print("model: FAIL")
         return None
-    return int(found[0], 16)
+    return words
 
 
 # NETLIST
@@ -224,23 +249,23 @@ def run_netlist(netlist, bench, simulator, code, work):
         print("netlist: FAIL")
         return None
     group, lane = divmod(COLUMN, code.lanes)
-    position = lane * code.z + INPUT_BIT
-    command = simulator + ["eco_amendment_tb", bench, netlist, f"+beat={group}", f"+bit={position}"]
+    command = simulator + ["eco_amendment_tb", bench, netlist, f"+beat={group}", f"+bit={lane * code.z}",
+                           f"+count={code.z}"]
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     log = work / "netlist.log"
     log.write_text(" ".join(command) + "\n" + result.stdout)
-    found = re.findall(r"^AMENDMENT PARITY (\S+)$", result.stdout, re.M)
-    if result.returncode != 0 or "AMENDMENT BENCH DONE" not in result.stdout or len(found) != 1:
+    if result.returncode != 0 or "AMENDMENT BENCH DONE" not in result.stdout:
         failure = re.findall(r"^AMENDMENT BENCH FAIL.*$", result.stdout, re.M)
         print(f"netlist: the bench did not run to its end (exit {result.returncode}"
               f"{', ' + failure[0] if failure else ''}), see {log}")
         print("netlist: FAIL")
         return None
-    if not re.fullmatch(r"[0-9a-f]+", found[0]):
-        print(f"netlist: the parity has unknown bits, {found[0]}")
+    words = parities(result.stdout, r"^AMENDMENT PARITY (\d+) (\S+)$", code.z)
+    if words is None:
+        print(f"netlist: a block's parity is missing or has unknown bits, see {log}")
         print("netlist: FAIL")
         return None
-    return int(found[0], 16)
+    return words
 
 
 def main():
@@ -262,24 +287,23 @@ def main():
     release_text, release = read_package(args.release_package)
     patched_text, patched = read_package(args.package)
     code = Code(release)
-    expected_rows = code.rows_of({(COLUMN, ROTATOR): AMENDED_SHIFT})
-    print(f"amendment: INFO_SHIFT[{COLUMN}][{ROTATOR}] {RELEASE_SHIFT} -> {AMENDED_SHIFT}, so one block with bit {INPUT_BIT} "
-          f"of column {COLUMN} alone gives own-block rows {listing(expected_rows)}")
+    print(f"amendment: INFO_SHIFT[{COLUMN}][{ROTATOR}] {RELEASE_SHIFT} -> {AMENDED_SHIFT}, so one block with bit "
+          f"{INPUT_BIT} of column {COLUMN} alone gives own-block rows {listing(code.rows_of(AMENDMENT, INPUT_BIT))}")
 
-    # The input must give the amendment a parity of its own.
-    expected = code.pack(code.parity_of(expected_rows))
-    for name, amendments in OTHERS:
-        if code.pack(code.parity_of(code.rows_of(amendments))) == expected:
-            raise SystemExit(f"AMENDMENT CHECK FAIL: the input cannot tell the amendment from {name}")
+    # Every input must give the amendment a parity of its own.
+    for bit in range(code.z):
+        for name, amendments in OTHERS:
+            if code.word(amendments, bit) == code.word(AMENDMENT, bit):
+                raise SystemExit(f"AMENDMENT CHECK FAIL: bit {bit} alone cannot tell the amendment from {name}")
 
     failed = []
     if not check_package(release_text, release, patched_text, patched):
         failed.append("package")
-    word = run_model(args.model, code, work)
-    if word is None or not judge("model", code, word):
+    words = run_model(args.model, code, work)
+    if words is None or not judge("model", code, words):
         failed.append("model")
-    word = run_netlist(args.netlist, args.bench, simulator, code, work)
-    if word is None or not judge("netlist", code, word):
+    words = run_netlist(args.netlist, args.bench, simulator, code, work)
+    if words is None or not judge("netlist", code, words):
         failed.append("netlist")
 
     if failed:

@@ -123,6 +123,27 @@ endef
 
 $(foreach fault,$(ECO_FAULTS),$(eval $(call eco_fault_rules,$(fault))))
 
+# Every bit of column 13 is sent alone, since each has its own pin in the rotator. This fault cuts one of
+# them (bit 20, in_data[84] of lane 1) at the tile's input in the resynthesized patched netlist; the block
+# of bit 0 does not see it, and its target passes only if the check fails on the netlist alone, at that bit.
+ECO_FAULT_BIT := 20
+ECO_FAULT_BIT_OUT := $(ECO_OUT)/fault_bit
+
+.PHONY: eco-amendment-check-fault-bit
+eco-amendment-check-fault-bit: $(ECO_SYNTH)/amended/1_synth.v $(ECO_TREE)/.patched $(ECO_CHECK_INPUTS)
+	@mkdir -p $(ECO_FAULT_BIT_OUT)
+	@sed "s/\.D(in_data\[$$((64 + $(ECO_FAULT_BIT)))\])/.D(1'b0)/" $< > $(ECO_FAULT_BIT_OUT)/ldpc_tile.v
+	@test "$$(diff $< $(ECO_FAULT_BIT_OUT)/ldpc_tile.v | grep -c '^>')" = 1 || \
+	  { echo "$@: not exactly one input register of bit $(ECO_FAULT_BIT) to cut"; exit 1; }
+	@if $(call eco_amendment_run,$(ECO_TREE),$(ECO_FAULT_BIT_OUT)/ldpc_tile.v,$(ECO_FAULT_BIT_OUT)/check) \
+	  > $(ECO_FAULT_BIT_OUT)/check.log 2>&1; then \
+	  cat $(ECO_FAULT_BIT_OUT)/check.log; echo "$@: the check passed a netlist without bit $(ECO_FAULT_BIT)"; exit 1; fi
+	@for line in "AMENDMENT CHECK FAIL: netlist" "netlist: 63 of 64 bits" "netlist: misses at bits $(ECO_FAULT_BIT)"; do \
+	  grep -F "$$line" $(ECO_FAULT_BIT_OUT)/check.log || \
+	    { cat $(ECO_FAULT_BIT_OUT)/check.log; echo "$@: no line \"$$line\""; exit 1; }; \
+	done
+	@echo "$@: the check found the netlist without bit $(ECO_FAULT_BIT) of column 13"
+
 # TILE TESTBENCH ON THE AMENDED TABLE
 # The tile testbench of the patched tree, with its amended vectors, run in the tree on a tile netlist.
 # eco-bench-release-netlist-fails runs it on release 1.1's tile netlist and passes only if it fails there
@@ -207,5 +228,5 @@ eco-model-check-fault: $(ECO_TREE)/.patched eco/check_vectors.py
 # With the resynthesized patched tile in place of the layout ECO's netlist, which eco-amendment-check
 # and eco-bench-eco-netlist take once it is written.
 .PHONY: eco-patch-checks
-eco-patch-checks: eco-patch-current eco-amendment-check-synth $(addprefix eco-amendment-check-fault-,$(ECO_FAULTS)) \
+eco-patch-checks: eco-patch-current eco-amendment-check-synth $(addprefix eco-amendment-check-fault-,$(ECO_FAULTS) bit) \
 	eco-bench-release-netlist-fails eco-bench-eco-netlist-synth eco-model-check eco-model-check-fault
