@@ -355,6 +355,123 @@ The reviewer found no fault with the west pin's place between the straps, the lo
 tile 0, the phase steps in shift, capture mode, leakage of the LVT clock buffers and the tile's gate
 sizes.
 
+Code table amendment of release 1.2
+===================================
+
+Release 1.2 changes one circulant of the code table by a metal-only ECO of release 1.1's tile (run
+047). The ECO's plan (the patch, the rewiring, the held wires, the frozen list and what the top signs
+off again) was reviewed before the layout work by a reviewer who had no part in it and was given the
+requirements, the specification and the plan. E1 to E4 were known before the review, R1 to R7 are the
+reviewer's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - status
+   * - E1
+     - serious
+     - A wrong entry (13 in circulant 0, or 51 in circulant 1) passes the generator's check, the
+       vectors, the bench and equivalence, since all of them read the patched table.
+     - A check in ``eco/`` states the amendment typed in and reads neither the package nor the
+       generator to learn it. It sends each bit of column 13 alone through the model and a netlist.
+     - ``make eco-amendment-check`` and its three fault targets
+     - closed
+   * - E2
+     - serious
+     - Run from the release tree, the ECO's bench and gate checks read release 1.1's test inputs,
+       and flat timing reads release 1.1's tile parasitics.
+     - The checks run from the patched copy in ``build/eco/tree`` with the ECO'd tile's netlist and
+       parasitics passed explicitly. See R2 for the paths that stay on their defaults.
+     - ``make eco-bench-eco-netlist``; the own scripts on the ECO were not run (run 047)
+     - open
+   * - E3
+     - serious
+     - An ECO wire on M5 or M6 can meet a top wire laid through the tile abstract's openings.
+     - The ECO routes on M2 to M4 only and keeps every M5, M6, V4 and V5 shape (run 047b). The LEF
+       comparison before the top's sign-off is not yet written.
+     - run 047b: no shape differs on M5 and above
+     - open
+   * - E4
+     - serious
+     - An incremental route moves neighbours and clock trunks, which breaks any bound on rerouted
+       nets and moves the clock arrival that the frozen top was closed against (+6.9 ps of hold at
+       FF in sign-off, +4.9 ps flat).
+     - Every other wire is held as a fixed special shape while the joins route. The Liberty
+       comparison needs a bound, such as 0.5 ps.
+     - run 047b: exactly the 112 nets whose pins change differ; run 047c shows the router moving 22
+       others when free
+     - open
+   * - R1
+     - serious
+     - The plan destroyed the changed nets and routed them on M2 to M4, but 109 of the 112 have M5
+       or M6 wires in release 1.1, which the frozen layers keep.
+     - Each changed net keeps its wiring. The branch of a moved pin is cut back below M5 and the
+       pin joins its new net's M2 to M4 wiring. M5 and M6 pieces whose branch below was cut back
+       stay as dead ends.
+     - run 047a and 047b
+     - open: 143 markers in the router's check
+   * - R2
+     - serious
+     - Both levels' synthesis hashes read the package, so an ECO check run in the patched copy
+       with only the netlist and parasitics given rebuilds the top from the patched RTL, and through
+       a shared build folder overwrites release 1.1's databases.
+     - ECO outputs go to folders of their own (``build/ldpc_tile_eco``, ``build/eco``). Every own
+       script on the ECO is to be called with every path explicit, after a dry run that plans no
+       flow stage.
+     - not yet run
+     - open
+   * - R3
+     - moderate
+     - In the copy the locked folder is absent, so the ECO's sign-off reads the lock check as N/A,
+       and a patch that touched a locked bench would go unseen.
+     - A check that the patch touches only the generator, the package and the tile's test inputs,
+       with a fault patch that edits a bench.
+     - not yet written
+     - open
+   * - R4
+     - moderate
+     - The hand-off rules build every file from release 1.1's tile, so ``make handoff`` after the
+       ECO would ship release 1.1's tile views and a top GDS merged with release 1.1's tile.
+     - Build release 1.2's hand-off from a folder that holds the ECO'd tile and the top's GDS merged
+       again with it.
+     - not yet run
+     - open
+   * - R5
+     - minor
+     - The tile's configuration fixes its file paths, so the ECO's configuration cannot include it
+       and must repeat the modes, port budgets, the scan table and the latch allowance. Left out,
+       the port budgets go unchecked.
+     - Repeat them, and point the top's macro entry at the ECO'd tile's report.
+     - not yet run
+     - open
+   * - R6
+     - minor
+     - The ID register reads the same value on release 1.1 and 1.2, although one input block gives
+       different parity.
+     - The version field counts the register map, not the code table. The release notes give the
+       code revision.
+     - document review
+     - open
+   * - R7
+     - minor
+     - The fallback of new cells removes fill, which breaks the frozen base layers and placement
+       while only the new cells are listed as exceptions.
+     - List the displaced fill with the reason, should the fallback be taken.
+     - not needed so far
+     - open
+
+The reviewer found no fault with the amendment's reach (lane 1 rotator 1's shifts stay distinct, so
+the stager's tables, the tree masks and the top do not change), the netlist's form at all 64 bits, the
+loads left on every net that loses a pin, and the timing of the rotated bits (at least +124 ps of
+setup at SS and +66 ps of hold at FF before the ECO). No top wire on M2 to M5 lies over the area of
+the change in any of the eight tiles.
+
 Checked without a finding
 =========================
 

@@ -2,6 +2,54 @@
 Releases
 ========
 
+Release 1.2 (in progress)
+=========================
+
+Release 1.2 amends one circulant of the code table: information column 13, circulant 1 (its own
+block, row 0) shifts by 13 instead of 45, so that ``INFO_SHIFT[13]`` reads 47, 13, 42, 34. Column 13
+is group 2 of lane 1, and no other group of rotator 1 of lane 1 uses 13 or 45, so only the AND terms
+of that rotator change. It is carried into release 1.1's routed tile by a metal-only ECO, and the
+top's database is not touched. It is not signed off yet.
+
+How the ECO is made
+-------------------
+
+- ``eco/amendment.patch`` changes the generator's table (an entry in its list of amended shifts), the
+  package and the tile's parity vectors. ``make eco-tree`` applies it to a copy of the tree in
+  ``build/eco/tree``, from which every check on the amended table runs, since the benches read their
+  vectors from fixed paths. The copy has no locked folder beside it, so a sign-off run there reads
+  the lock check as N/A, while the release tree's own sign-off runs it on the same benches.
+- ``make ldpc_tile_eco`` runs the stages of ``flow/tile_eco/`` on release 1.1's final tile database.
+  The rewiring reads both packages and the netlist, finds the 64 AND terms by query from the register
+  names, and moves their column pins (112 nets). The branch that served each moved pin is cut back
+  below M5, and the pin is joined to its new net's M2 to M4 wiring in a scratch session in which every
+  other wire is a fixed special shape. The final database, parasitics, netlist, GDS and views come from
+  release 1.1's own scripts.
+- Release 1.1's RTL, benches, scripts and flow are unchanged, and ``make signoff`` rebuilds release
+  1.1 as before.
+
+Status
+------
+
+================================================  ==========================================
+item                                              result (run 047b)
+================================================  ==========================================
+cells added, removed, resized or moved            0
+nets whose wiring differs from release 1.1        112, exactly the nets whose pins change
+shapes on M5, M6, V4, V5 and above                none differ
+amendment check, model and ECO'd netlist          pass, 64 of 64 bits of column 13
+amended bench on the ECO'd netlist                pass, all nine runs
+amended bench on release 1.1's netlist            fails, as it must
+tile setup at SS / hold at FF                     +22.6 ps / +8.7 ps (release 1.1: +22.9 / +8.6)
+router's check of the whole tile                  143 markers (0 in release 1.1)
+sign-off of the tile and of the top on it         not run
+================================================  ==========================================
+
+The markers are dead ends of M5 and M6 pieces kept by the freeze above a cut-back branch (48),
+end-of-line spacing beside the joins (51), shorts at the two pins whose only way out was their old
+net's branch (10) and loose patches (5). Run 047 records the three ways tried and why two were not
+taken.
+
 Release 1.1
 ===========
 

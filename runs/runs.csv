@@ -80,3 +80,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 046,2026-12-26,1aea9a6,ldpc_top,signoff,15.5,,6.9,,0,7549.0,,47328,"046b: SIGNOFF PASS (29 checks) and every own script; the hand-off stopped in the top's abstract on an ECO routing block"
 046,2026-12-26,c7d3b6d,ldpc_tile,signoff,22.9,,8.6,,0,4414.2,0.612,28572,"046c, release 1.1 from a clean clone: SIGNOFF PASS (27 checks); power 29.00 mW"
 046,2026-12-26,c7d3b6d,ldpc_top,signoff,15.5,,6.9,,0,7549.0,0.703,47328,"046c, release 1.1: SIGNOFF PASS (29 checks), every own script and hand-off check; clk 406.8 ps mean at SS; 8,548 hold delay cells; power 277.11 mW"
+047,2026-12-26,ba23114,ldpc_tile,eco,,,,,0,,,,"047a: the plan's route, changed nets destroyed and routed on M2 to M4 with every other net held: no marker, but the M5/M6 wires of 109 of the 112 nets removed; not taken"
+047,2026-12-26,ba23114,ldpc_tile,eco,22.6,0.0,8.7,,143,4453.7,0.612,,"047b: cut back below M5 and join on M2 to M4 (committed); 64 pins, 112 nets, no M5-and-above shape changed; 143 markers in the router's check of the whole tile; amendment check and amended bench pass on the netlist"
+047,2026-12-26,ba23114,ldpc_tile,eco,,,,,0,,,,"047c: 047b repaired by the router with every net free: no marker, but 22 more nets moved and the M5/M6 wires of 27 nets changed; not taken"

@@ -43,6 +43,18 @@ command on each level and every one of the project's own scripts, then `make han
 
 ## Status
 
+**Release 1.2 is in progress and not signed off.** It amends one circulant of the code table
+(information column 13, circulant 1 shifts by 13 instead of 45) by a metal-only ECO of release 1.1's
+tile (`make ldpc_tile_eco`, run 047). The patch in `eco/`, applied to a copy of the tree by `make
+eco-tree`, and its checks pass: the amendment check on the model and on the ECO'd tile's netlist for
+every bit of column 13, the amended bench on that netlist, the amended bench's failure on release
+1.1's netlist, and the model's check of the amended vectors. The ECO moves 64 pins between 112 nets,
+keeps every cell, place and M5-and-above shape of release 1.1, and holds setup at +22.6 ps (SS) and
+hold at +8.7 ps (FF). Its layout is open: the router's check of the whole tile finds 143 markers (run
+047b), and neither the ECO's sign-off configurations, its own scripts, the top's sign-off on the ECO'd
+tile, nor its hand-off and power runs have been run. The figures below are release 1.1's, which stays
+the signed-off release, and `make signoff` still rebuilds and signs off release 1.1 alone.
+
 **Both levels are signed off** in func, shift and capture at SS, TT and FF, and every own script
 passes (run 046c). `signoff/pending` lists nothing open. Release 1.1 shortens the core clock's path at
 both levels: `clk` enters the west edge at the tiles' mean clock-pin height instead of the middle of
@@ -155,8 +167,9 @@ constraints in `constraints/` use OpenROAD's commands only.
 | `model/` | code table generator, reference model, vector generator |
 | `tests/cases/` | vectors written by the model, and the faults of the gate checks |
 | `constraints/` | SDC of both levels, modes func, shift and capture |
-| `flow/` | stage scripts (`flow/tile/`, `flow/top/` for each level's own) |
-| `mk/` | make rules of the top level and of the hand-off views |
+| `flow/` | stage scripts (`flow/tile/`, `flow/top/` for each level's own, `flow/tile_eco/` for the tile's ECO) |
+| `mk/` | make rules of the top level, the hand-off views and the ECO of release 1.2 |
+| `eco/` | release 1.2's patch of the code table against release 1.1, its generator and its checks |
 | `checks/` | the project's own checks and the CI and sign-off make rules |
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `designs/` | design descriptions that the sign-off command reads |
