@@ -42,7 +42,10 @@ amended bench on the ECO'd netlist                pass, all nine runs
 amended bench on release 1.1's netlist            fails, as it must
 tile setup at SS / hold at FF                     +22.6 ps / +8.7 ps (release 1.1: +22.9 / +8.6)
 router's check of the whole tile                  143 markers (0 in release 1.1)
-sign-off of the tile and of the top on it         not run
+tile's sign-off from the patched copy (047d)      24 checks pass, frozen and goals among them;
+                                                  routing, rule check and LVS fail on the
+                                                  joins' shorts and spacing
+top's sign-off on the ECO'd tile                  not run
 ================================================  ==========================================
 
 The markers are dead ends of M5 and M6 pieces kept by the freeze above a cut-back branch (48),

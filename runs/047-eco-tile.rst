@@ -80,13 +80,42 @@ but moved 22 nets outside the 112 (select nets of lane 1 among them) and changed
 of 27 nets (194 statements removed, 105 added). It breaks both the frozen layers and the bound on
 rerouted nets, and was not taken.
 
+Sign-off of 047b (047d)
+-----------------------
+
+The tile's sign-off command ran on 047b's layout from the patched copy, with a configuration that
+includes the tile's locked limits, resynthesises the patched RTL for equivalence, and freezes ports,
+pins, pin order, outline, placement, base layers, the clock tree and every layer from M5 and V4 up,
+with goals of 0 added, removed, resized and moved cells and at most 112 rerouted nets. 24 checks
+passed, frozen and goals among them, and four failed:
+
+.. code-block:: text
+
+   PASS  frozen       19 of 19 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  equiv        5 of 5 items passed
+   PASS  slack        45 of 45 items passed
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 6 shorts: _11375_ to net2243, _11461_ to net2252, _11428_ to _11473_ to net1691,
+           net1656 to net2432, net1662 to net1699 and 1 more
+   FAIL  routing      4 of 21 items passed
+   FAIL  drc          3 of 5 items passed
+           fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm' at (10.00, 91.50) ...
+   ERROR record       runs/signoff.csv has no row for ldpc_tile_eco
+
+Its figures: 112 rerouted nets, no cell added, removed, resized or moved, setup +22.8 ps at SS and
+hold +8.6 ps at FF in every mode (release 1.1: +22.9 and +8.6), skew 13.0 ps, static drop 0.448%.
+The lock check read N/A, since the copy has no locked folder beside it. The configuration used is
+not committed yet.
+
 Result
 ------
 
 Not signed off. The committed ECO is attempt 047b, with 143 markers. Holding the M5 and M6 wires of
 the changed nets leaves dead ends that only removing those pieces cures, and the two walled-in pins
-need a neighbour's wire to move. Neither is allowed by the ECO's frozen table as specified. No sign-off
-run was made on the ECO'd tile.
+need a neighbour's wire to move. Neither is allowed by the ECO's frozen table as specified. The tile's
+sign-off fails on routing, rule check and LVS for those markers alone (047d), and the top was not
+signed off on the ECO'd tile.
 
 =======  ===============================  ========  ==========  ===========================
 attempt  method                           markers   nets moved  frozen layers

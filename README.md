@@ -51,8 +51,10 @@ every bit of column 13, the amended bench on that netlist, the amended bench's f
 1.1's netlist, and the model's check of the amended vectors. The ECO moves 64 pins between 112 nets,
 keeps every cell, place and M5-and-above shape of release 1.1, and holds setup at +22.6 ps (SS) and
 hold at +8.7 ps (FF). Its layout is open: the router's check of the whole tile finds 143 markers (run
-047b), and neither the ECO's sign-off configurations, its own scripts, the top's sign-off on the ECO'd
-tile, nor its hand-off and power runs have been run. The figures below are release 1.1's, which stays
+047b), and the tile's sign-off from the patched copy passes 24 checks, frozen layers and goals among
+them, but fails routing, rule check and LVS on six shorts and the spacing beside the joins (run 047d).
+The ECO's own scripts, the top's sign-off on the ECO'd tile and its hand-off and power runs have not
+been run. The figures below are release 1.1's, which stays
 the signed-off release, and `make signoff` still rebuilds and signs off release 1.1 alone.
 
 **Both levels are signed off** in func, shift and capture at SS, TT and FF, and every own script
