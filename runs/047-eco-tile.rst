@@ -105,8 +105,8 @@ passed, frozen and goals among them, and four failed:
 
 Its figures: 112 rerouted nets, no cell added, removed, resized or moved, setup +22.8 ps at SS and
 hold +8.6 ps at FF in every mode (release 1.1: +22.9 and +8.6), skew 13.0 ps, static drop 0.448%.
-The lock check read N/A, since the copy has no locked folder beside it. The configuration used is
-not committed yet.
+The lock check read N/A, since the copy has no locked folder beside it. The configuration is
+``signoff/ldpc_tile_eco.toml``.
 
 Result
 ------

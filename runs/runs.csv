@@ -83,4 +83,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 047,2026-12-26,ba23114,ldpc_tile,eco,,,,,0,,,,"047a: the plan's route, changed nets destroyed and routed on M2 to M4 with every other net held: no marker, but the M5/M6 wires of 109 of the 112 nets removed; not taken"
 047,2026-12-26,ba23114,ldpc_tile,eco,22.6,0.0,8.7,,143,4453.7,0.612,,"047b: cut back below M5 and join on M2 to M4 (committed); 64 pins, 112 nets, no M5-and-above shape changed; 143 markers in the router's check of the whole tile; amendment check and amended bench pass on the netlist"
 047,2026-12-26,ba23114,ldpc_tile,eco,,,,,0,,,,"047c: 047b repaired by the router with every net free: no marker, but 22 more nets moved and the M5/M6 wires of 27 nets changed; not taken"
-047,2026-12-26,ba23114,ldpc_tile,signoff,22.8,,8.6,,143,4414.2,,,"047d: the tile sign-off on 047b from the patched copy: 24 checks pass (frozen, goals, equiv, bench, slack among them); routing, drc and lvs fail on the joins (6 shorts), record has no row; configuration not committed"
+047,2026-12-26,ba23114,ldpc_tile,signoff,22.8,,8.6,,143,4414.2,,,"047d: the tile sign-off on 047b from the patched copy: 24 checks pass (frozen, goals, equiv, bench, slack among them); routing, drc and lvs fail on the joins (6 shorts), record has no row"
