@@ -214,3 +214,4 @@ FORCE:
 # CONTINUOUS INTEGRATION
 include checks/ci.mk
 include checks/signoff.mk
+include checks/eco.mk
