@@ -201,6 +201,8 @@ def main():
         fail(error)
     except RuntimeError as error:
         fail(f"cannot read {args.top_def}: {error}")
+    if round(top.layout.dbu * old_units, 9) != 1:
+        fail(f"{args.top_def} is read at {top.layout.dbu} um, the abstracts at {1 / old_units} um")
     clearance = round(args.clearance * old_units)
     misses = []
     for what, layer, region in changed:
