@@ -4,8 +4,8 @@ import sys
 
 TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+', re.S)
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
-PIN_FIGURES = ("capacitance", "rise_capacitance", "fall_capacitance", "max_transition", "max_capacitance",
-               "min_capacitance", "min_transition")
+PIN_LOADS = ("capacitance", "rise_capacitance", "fall_capacitance")
+PIN_LIMITS = ("max_transition", "max_capacitance", "min_capacitance", "min_transition")
 TIME_UNITS = {"1ps": 1.0, "1ns": 1000.0}
 
 
@@ -146,11 +146,13 @@ class View:
         name = pin.args[0]
         if name in self.pins:
             raise Unread(f"pin {name} is given twice")
-        figures = {key: float(value) for key, value in pin.simple.items() if key in PIN_FIGURES}
+        loads = {key: float(value) for key, value in pin.simple.items() if key in PIN_LOADS}
+        limits = {key: float(value) for key, value in pin.simple.items() if key in PIN_LIMITS}
         for key, args in pin.complex:
-            if key.endswith("_range"):
-                figures[f"{key} low"], figures[f"{key} high"] = (float(value) for value in args)
-        self.pins[name] = {"direction": pin.simple.get("direction"), "figures": figures}
+            if key not in ("rise_capacitance_range", "fall_capacitance_range"):
+                raise Unread(f"pin {name}: {key} is not compared")
+            loads[f"{key} low"], loads[f"{key} high"] = (float(value) for value in args)
+        self.pins[name] = {"direction": pin.simple.get("direction"), "loads": loads, "limits": limits}
         unknown = {group.kind for group in pin.groups} - {"timing"}
         if unknown:
             raise Unread(f"pin {name}: group {', '.join(sorted(unknown))} is not compared")
@@ -232,7 +234,8 @@ def main():
     parser.add_argument("--old", required=True, help="release 1.1's timing view")
     parser.add_argument("--new", required=True, help="the timing view after the ECO")
     parser.add_argument("--bound-ps", type=float, required=True, help="largest change of any table value")
-    parser.add_argument("--bound-pct", type=float, required=True, help="largest change of a pin's load or limit")
+    parser.add_argument("--bound-ff", type=float, required=True, help="largest change of a pin's load")
+    parser.add_argument("--bound-pct", type=float, required=True, help="largest change of a pin's limit, percent")
     parser.add_argument("--show", type=int, default=10, help="misses listed")
     args = parser.parse_args()
 
@@ -265,25 +268,38 @@ def main():
             faults.append(f"cell {key} {new.cell_figures.get(key)} in place of {old.cell_figures.get(key)}")
 
     # PIN LOADS AND LIMITS
-    pin_misses = []
-    pin_worst = (0.0, "none")
+    load_misses = []
+    limit_misses = []
+    load_worst = (0.0, "none")
+    limit_worst = (0.0, "none")
     pin_count = 0
     for pin in sorted(set(old.pins) & set(new.pins)):
         before = old.pins[pin]
         after = new.pins[pin]
         if before["direction"] != after["direction"]:
             faults.append(f"pin {pin} is {after['direction']}, was {before['direction']}")
-        if set(before["figures"]) != set(after["figures"]):
-            faults.append(f"pin {pin} gives {sorted(after['figures'])}, was {sorted(before['figures'])}")
-            continue
-        for figure, value in before["figures"].items():
+        for kind in ("loads", "limits"):
+            if set(before[kind]) != set(after[kind]):
+                faults.append(f"pin {pin} gives {sorted(after[kind])}, was {sorted(before[kind])}")
+        for figure in set(before["loads"]) & set(after["loads"]):
             pin_count += 1
-            change = round(after["figures"][figure] - value, 9)
+            value = before["loads"][figure]
+            change = round(after["loads"][figure] - value, 9)
+            label = f"{pin} {figure} {value:g} to {after['loads'][figure]:g} fF"
+            if abs(change) > abs(load_worst[0]):
+                load_worst = (change, label)
+            if abs(change) > args.bound_ff:
+                load_misses.append((abs(change), label))
+        for figure in set(before["limits"]) & set(after["limits"]):
+            pin_count += 1
+            value = before["limits"][figure]
+            change = round(after["limits"][figure] - value, 9)
             percent = 100.0 * abs(change) / abs(value) if value else (0.0 if change == 0 else float("inf"))
-            if percent > abs(pin_worst[0]):
-                pin_worst = (percent, f"{pin} {figure} {value:g} to {after['figures'][figure]:g}")
+            label = f"{pin} {figure} {value:g} to {after['limits'][figure]:g}"
+            if percent > limit_worst[0]:
+                limit_worst = (percent, label)
             if percent > args.bound_pct:
-                pin_misses.append((percent, f"{pin} {figure} {value:g} to {after['figures'][figure]:g}"))
+                limit_misses.append((percent, label))
 
     # ARCS
     arc_misses = []
@@ -312,17 +328,21 @@ def main():
     print(f"{args.new} against {args.old}: {len(old.arcs)} arcs, {tables} tables, {values} values "
           f"({grids} tables on moved indices, read at the old ones)")
     print(f"largest arc change {worst[0]:+.3f} ps ({worst[1]}), bound {args.bound_ps:g} ps")
-    print(f"largest pin change {pin_worst[0]:.3f}% over {pin_count} loads and limits ({pin_worst[1]}), "
-          f"bound {args.bound_pct:g}%")
-    if faults or arc_misses or pin_misses:
+    print(f"largest pin load change {load_worst[0]:+.4f} fF ({load_worst[1]}), bound {args.bound_ff:g} fF")
+    print(f"largest pin limit change {limit_worst[0]:.3f}% ({limit_worst[1]}), bound {args.bound_pct:g}%, "
+          f"over {pin_count} loads and limits")
+    if faults or arc_misses or load_misses or limit_misses:
         for fault in faults[:args.show]:
             print(f"  {fault}")
         for _, text in sorted(arc_misses, reverse=True)[:args.show]:
             print(f"  arc {text}")
-        for _, text in sorted(pin_misses, reverse=True)[:args.show]:
-            print(f"  pin {text}")
+        for _, text in sorted(load_misses, reverse=True)[:args.show]:
+            print(f"  load {text}")
+        for _, text in sorted(limit_misses, reverse=True)[:args.show]:
+            print(f"  limit {text}")
         print(f"ECO LIBERTY FAIL: {len(faults)} structural differences, {len(arc_misses)} tables past "
-              f"{args.bound_ps:g} ps, {len(pin_misses)} pin figures past {args.bound_pct:g}%")
+              f"{args.bound_ps:g} ps, {len(load_misses)} pin loads past {args.bound_ff:g} fF, "
+              f"{len(limit_misses)} pin limits past {args.bound_pct:g}%")
         sys.exit(1)
     print("ECO LIBERTY PASS")
 
