@@ -3,12 +3,10 @@
 # read the amended test inputs and whose build folder is this one. The copy's RTL would give release
 # 1.1's stages new hashes, so release 1.1's files are never prerequisites here, and make in the copy is
 # only asked for check targets with every input given by absolute path, which no stage rule matches.
-ECO_TREE ?= $(BUILD)/eco/tree
-ECO_TILE := $(BUILD)/ldpc_tile_eco
 ECO_TOP := $(BUILD)/ldpc_top_eco
 ECO_CHECKS := $(BUILD)/checks/eco
-ECO_TILE_TARGETS := $(ECO_TILE)/6_final.gds ldpc_tile_eco-views
-ECO_TILE_FILES := $(addprefix $(ECO_TILE)/,1_synth.v 6_final.def 6_final.gds 6_final.v 6_final.spef views/ldpc_tile.lef \
+ECO_TILE_TARGETS := ldpc_tile_eco
+ECO_TILE_FILES := $(addprefix $(ECO_TILE)/,6_final.def 6_final.gds 6_final.v 6_final.spef views/ldpc_tile.lef \
 	$(foreach corner,$(CORNERS),views/ldpc_tile_$(corner).lib))
 
 RELEASE_TILE := $(BUILD)/ldpc_tile
@@ -24,7 +22,7 @@ signoff-eco: signoff-eco-top
 
 # SIGN-OFF RUNS
 # The tile first, whose PASS the top's run reads.
-signoff-eco-tile: $(ECO_TREE)/.patched $(ECO_TILE_TARGETS)
+signoff-eco-tile: $(ECO_TREE)/.patched $(ECO_SYNTH)/amended/1_synth.v $(ECO_TILE_TARGETS)
 	$(call eco_need,$(ECO_TILE_FILES) $(RELEASE_TILE)/6_final.def)
 	cd $(ECO_TREE) && $(SIGNOFF) run signoff/ldpc_tile_eco.toml $(SIGNOFF_ARGS) \
 	  --out $(abspath $(SIGNOFF_OUT)/ldpc_tile_eco)
@@ -72,10 +70,12 @@ eco-lef-compare: $(ECO_TILE_TARGETS) checks/eco_lef.py
 
 # Every table of every arc at each corner. The top was timed with release 1.1's views, which agree with
 # flat timing of the routed layout to within 2 ps (mk/handoff.mk); a change of at most half of that
-# leaves the top's sign-off figures standing. Loads and limits of the pins move at most 1%, as the
-# sign-off command allows a rebuilt view.
+# leaves the top's sign-off figures standing. A pin's load may change by what costs its driver in the
+# top 1 ps as well: the steepest part of INVx1's delay table at SS, the weakest cell that the top uses,
+# is 24.6 ps/fF. Pin limits move at most 1%, as the sign-off command allows a rebuilt view.
 ECO_LIB = $(ECO_TILE)/views/ldpc_tile_$*.lib
 ECO_LIBERTY_BOUND_PS := 1.0
+ECO_LIBERTY_BOUND_FF := 0.04
 ECO_LIBERTY_BOUND_PCT := 1.0
 
 eco-liberty-compare: $(foreach corner,$(CORNERS),eco-liberty-compare-$(corner))
@@ -83,7 +83,7 @@ eco-liberty-compare: $(foreach corner,$(CORNERS),eco-liberty-compare-$(corner))
 eco-liberty-compare-%: $(ECO_TILE_TARGETS) checks/eco_liberty.py
 	$(call eco_need,$(ECO_LIB) $(RELEASE_TILE)/views/ldpc_tile_$*.lib)
 	python3 checks/eco_liberty.py --old $(RELEASE_TILE)/views/ldpc_tile_$*.lib --new $(ECO_LIB) \
-	  --bound-ps $(ECO_LIBERTY_BOUND_PS) --bound-pct $(ECO_LIBERTY_BOUND_PCT)
+	  --bound-ps $(ECO_LIBERTY_BOUND_PS) --bound-ff $(ECO_LIBERTY_BOUND_FF) --bound-pct $(ECO_LIBERTY_BOUND_PCT)
 
 # Passes only if the LEF check passes an obstruction added on M4 at the east edge, where the top has no
 # shape, and fails on pin in_data[0] moved by 0.1 um under the top's wire to it.
@@ -109,21 +109,28 @@ eco-lef-compare-fault: $(ECO_TILE_TARGETS) checks/eco_lef.py
 	  { echo "$@: the moved pin is not among the faults"; exit 1; }
 	@echo "$@: the difference clear of the top passed and the moved pin was found"
 
-# Passes only if the Liberty check fails on the slow view with one setup table of in_data[0] raised by 1.5 ps.
+# Passes only if the Liberty check fails on the slow view twice: with one setup table of in_data[0]
+# raised by 1.5 ps, and with the pin's load raised by 0.05 fF.
 ECO_FAULT_ARC := s/(pin\("in_data\[0\]"\) \{.*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\()(.*?)(\);)/
 ECO_FAULT_ARC += my ($$head, $$table, $$tail) = ($$1, $$2, $$3); $$table =~ s{-?\d+(?:\.\d+)?}{$$& + 1.5}ge;
 ECO_FAULT_ARC += "$$head$$table$$tail"/se
+ECO_FAULT_LOAD := s/(pin\("in_data\[0\]"\) \{\s*direction : input;\s*capacitance : )([0-9.]+)/$$1 . ($$2 + 0.05)/se
 
 eco-liberty-compare-fault: $(ECO_TILE_TARGETS) checks/eco_liberty.py
 	@mkdir -p $(ECO_FAULT_OUT)
-	@perl -0777 -pe '$(ECO_FAULT_ARC)' $(ECO_TILE)/views/ldpc_tile_SS.lib > $(ECO_FAULT_OUT)/ldpc_tile_SS.lib
-	@! cmp -s $(ECO_TILE)/views/ldpc_tile_SS.lib $(ECO_FAULT_OUT)/ldpc_tile_SS.lib || { echo "$@: no arc to edit"; exit 1; }
-	@if $(MAKE) --no-print-directory eco-liberty-compare-SS ECO_LIB=$(ECO_FAULT_OUT)/ldpc_tile_SS.lib \
-	  > $(ECO_FAULT_OUT)/liberty.log 2>&1; then echo "$@: the check passed an arc moved by 1.5 ps"; exit 1; fi
-	@grep "ECO LIBERTY FAIL" $(ECO_FAULT_OUT)/liberty.log
-	@grep -q "arc in_data\[0\] related_pin=clk timing_type=setup_rising rise_constraint: +1.500 ps" $(ECO_FAULT_OUT)/liberty.log || \
-	  { echo "$@: the edited arc is not among the misses"; exit 1; }
-	@echo "$@: the edited arc was found"
+	@perl -0777 -pe '$(ECO_FAULT_ARC)' $(ECO_TILE)/views/ldpc_tile_SS.lib > $(ECO_FAULT_OUT)/ldpc_tile_SS_arc.lib
+	@perl -0777 -pe '$(ECO_FAULT_LOAD)' $(ECO_TILE)/views/ldpc_tile_SS.lib > $(ECO_FAULT_OUT)/ldpc_tile_SS_load.lib
+	@for fault in arc load; do \
+	  ! cmp -s $(ECO_TILE)/views/ldpc_tile_SS.lib $(ECO_FAULT_OUT)/ldpc_tile_SS_$$fault.lib || { echo "$@: no $$fault to edit"; exit 1; }; \
+	  if $(MAKE) --no-print-directory eco-liberty-compare-SS ECO_LIB=$(ECO_FAULT_OUT)/ldpc_tile_SS_$$fault.lib \
+	    > $(ECO_FAULT_OUT)/liberty_$$fault.log 2>&1; then echo "$@: the check passed the raised $$fault"; exit 1; fi; \
+	  grep "ECO LIBERTY FAIL" $(ECO_FAULT_OUT)/liberty_$$fault.log || exit 1; \
+	done
+	@grep -q "arc in_data\[0\] related_pin=clk timing_type=setup_rising rise_constraint: +1.500 ps" \
+	  $(ECO_FAULT_OUT)/liberty_arc.log || { echo "$@: the edited arc is not among the misses"; exit 1; }
+	@grep -q "load in_data\[0\] capacitance .* fF" $(ECO_FAULT_OUT)/liberty_load.log || \
+	  { echo "$@: the raised load is not among the misses"; exit 1; }
+	@echo "$@: the edited arc and the raised load were found"
 
 # OWN CHECKS
 # The tile's netlist and parasitics are the ECO's, the top's release 1.1's. The chain order files stay
