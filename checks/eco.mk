@@ -1,8 +1,9 @@
 # RELEASE 1.2 ECO
 # The sign-off runs, simulations and timing checks run from the patched copy of the tree, whose benches
 # read the amended test inputs and whose build folder is this one. The copy's RTL would give release
-# 1.1's stages new hashes, so release 1.1's files are never prerequisites here, and make in the copy is
-# only asked for check targets with every input given by absolute path, which no stage rule matches.
+# 1.1's stages new hashes, so release 1.1's files are never prerequisites of these rules, and make in the
+# copy is only asked for check targets with every input given by absolute path, which no stage rule
+# matches.
 ECO_TOP := $(BUILD)/ldpc_top_eco
 ECO_CHECKS := $(BUILD)/checks/eco
 ECO_TILE_TARGETS := ldpc_tile_eco
