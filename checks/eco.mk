@@ -190,13 +190,15 @@ eco-flat-timing-%: $(ECO_TREE)/.patched $(ECO_TILE_TARGETS)
 	@grep "^flat \|FLAT TIMING" $(ECO_FLAT_OUT)/$*.log
 
 # Scan shift through every chain of the top and of one tile, the four-state reset, the exception
-# premises and the gate checks on the patched RTL, each by its own rule in the copy.
-eco-scan-shift eco-reset-four-state eco-exception-premises: $(ECO_TREE)/.patched $(ECO_TILE_TARGETS)
+# premises and the gate checks on the patched RTL, each by its own rule in the copy. The kit's models
+# are copied here first, so that two runs in the copy do not write them at once.
+eco-scan-shift eco-reset-four-state eco-exception-premises: $(ECO_TREE)/.patched $(ECO_TILE_TARGETS) \
+		$(ECO_CHECKS)/kit_models/done
 	$(call eco_need,$(ECO_SIM_INPUTS))
 	$(MAKE) --no-print-directory -C $(ECO_TREE) $(if $(filter eco-scan-shift,$@),scan-shift scan-shift-tile,$(@:eco-%=%)) \
 	  $(ECO_SIM_ARGS)
 
-eco-gate-checks: $(ECO_TREE)/.patched
+eco-gate-checks: $(ECO_TREE)/.patched $(ECO_CHECKS)/kit_models/done
 	$(MAKE) --no-print-directory -C $(ECO_TREE) gate-checks SIM_OUT=$(abspath $(ECO_CHECKS))
 
 # Under make signoff the ECO's runs follow release 1.1's, which build the top's hand-off constraints,
