@@ -13,7 +13,12 @@ read_def $::env(ECO_DEF)
 set drc_report [file join $flow_reports $flow_output.drc.rpt]
 detailed_route -check_only -output_drc $drc_report -verbose 1
 set violations [drc_count $drc_report]
-puts "ECO: $violations markers in the whole tile"
+# Dead ends, loose patches and rings are the router's notes on wiring, not rules of the kit. Dead ends
+# stand where a cut-back branch leaves a piece of frozen M5 or M6 wire, or its landing, without a load.
+set file [open $drc_report]
+set notes [regexp -all -line {^\s*violation type: (DeadEnd|LoosePatch|Tie)$} [read $file]]
+close $file
+puts "ECO: $violations markers in the whole tile, [expr {$violations - $notes}] of them on the kit's rules"
 
 write_db [file join $flow_build $flow_output.odb]
 write_def [file join $flow_build $flow_output.def]

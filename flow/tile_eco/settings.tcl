@@ -3,4 +3,4 @@
 # openings of its abstract and cannot move to make way.
 set eco_routing_layers M2-M4
 set eco_wire_layers {M1 V1 M2 V2 M3 V3 M4}
-set eco_join_cut_back 72                  ;# nm kept clear of the new net's vias at a target's ends
+set eco_route_calls 4                      ;# calls of the router that go on from the last one
