@@ -41,9 +41,12 @@ $(ECO_TILE)/5_4_prune.def: $(ECO_TILE)/hash/5_4_prune.sha
 # JOINS
 # Routed in a scratch session, in which every other wire is a fixed special shape. Where a route leaves
 # markers, the next one, up to the sixth, may move the signal nets nearby that have no wire above M4.
-# From the third on, the nets whose pins change that the last markers name are routed again below M5.
+# A join at a marker gets its port placed elsewhere; from the third route on, a net whose pins change
+# that a marker names alone is routed again below M5.
 ECO_MOVABLE := $(ECO_TILE)/reports/5_5_connect.movable
 ECO_ESCALATED := $(ECO_TILE)/reports/5_5_connect.escalated
+ECO_AVOID := $(ECO_TILE)/reports/5_5_connect.avoid
+ECO_TARGETS := $(ECO_TILE)/reports/5_5_connect.targets_all.tsv
 $(ECO_TILE)/hash/5_5_connect.sha: FORCE $(ECO_TILE)/5_4_prune.def
 	@$(ECO_HASH) $@ $(ECO_TILE)/5_4_prune.def $(ECO_TILE)/reports/5_4_prune.joins.tsv $(ECO_TILE)/reports/5_4_targets.tsv \
 	  $(ECO_TILE)/reports/5_3_rewire.pins.tsv flow/tile_eco/connect.tcl flow/tile_eco/wires.py $(ECO_TILE_SCRIPTS)
@@ -52,9 +55,11 @@ $(ECO_TILE)/5_5_connect.routed.def: $(ECO_TILE)/hash/5_5_connect.sha
 	@echo "== ldpc_tile_eco joins"
 	@: > $(ECO_MOVABLE)
 	@: > $(ECO_ESCALATED)
+	@: > $(ECO_AVOID)
+	@cp $(ECO_TILE)/reports/5_4_targets.tsv $(ECO_TARGETS)
 	@for pass in 1 2 3 4 5 6; do \
 	  python3 flow/tile_eco/wires.py scratch --def $(ECO_TILE)/5_4_prune.def --joins $(ECO_TILE)/reports/5_4_prune.joins.tsv \
-	    --targets $(ECO_TILE)/reports/5_4_targets.tsv --escalated $(ECO_ESCALATED) --out $(ECO_TILE)/5_5_scratch.def \
+	    --targets $(ECO_TARGETS) --escalated $(ECO_ESCALATED) --out $(ECO_TILE)/5_5_scratch.def \
 	    --ports $(ECO_TILE)/reports/5_5_connect.ports.tsv --active $(ECO_TILE)/reports/5_5_connect.targets.tsv; \
 	  $(ldpc_tile_eco_ENV) FLOW_INPUT=5_5_scratch FLOW_OUTPUT=5_5_connect ECO_TARGETS=$(ECO_TILE)/reports/5_5_connect.targets.tsv \
 	    ECO_MOVABLE=$(ECO_MOVABLE) ECO_PORTS=$(ECO_TILE)/reports/5_5_connect.ports.tsv \
@@ -64,11 +69,16 @@ $(ECO_TILE)/5_5_connect.routed.def: $(ECO_TILE)/hash/5_5_connect.sha
 	  if grep -q "^ECO route: 0 markers" $(ECO_TILE)/logs/5_5_connect_$$pass.log || [ $$pass = 6 ]; then break; fi; \
 	  python3 flow/tile_eco/wires.py movable --def $(ECO_TILE)/5_4_prune.def --pins $(ECO_TILE)/reports/5_3_rewire.pins.tsv \
 	    --markers $(ECO_TILE)/reports/5_5_connect.drc.rpt --joins $(ECO_TILE)/reports/5_4_prune.joins.tsv \
-	    --out $(ECO_MOVABLE).more --escalate $(ECO_ESCALATED).more; \
-	  cat $(ECO_MOVABLE) $(ECO_ESCALATED) > $(ECO_MOVABLE).last; \
+	    --out $(ECO_MOVABLE).more --escalate $(ECO_ESCALATED).more --retarget $(ECO_AVOID).joins; \
+	  cat $(ECO_MOVABLE) $(ECO_ESCALATED) $(ECO_AVOID) > $(ECO_MOVABLE).last; \
 	  sort -u $(ECO_MOVABLE) $(ECO_MOVABLE).more -o $(ECO_MOVABLE); \
 	  if [ $$pass -ge 2 ]; then sort -u $(ECO_ESCALATED) $(ECO_ESCALATED).more -o $(ECO_ESCALATED); fi; \
-	  cat $(ECO_MOVABLE) $(ECO_ESCALATED) | cmp -s - $(ECO_MOVABLE).last && [ $$pass -ge 2 ] && break; \
+	  if [ -s $(ECO_AVOID).joins ]; then \
+	    python3 flow/tile_eco/wires.py avoid --joins $(ECO_AVOID).joins --targets $(ECO_TARGETS) --avoid $(ECO_AVOID); \
+	    python3 flow/tile_eco/wires.py targets --def $(ECO_TILE)/5_4_prune.def --joins $(ECO_TILE)/reports/5_4_prune.joins.tsv \
+	      --pins $(ECO_TILE)/reports/5_3_rewire.pins.tsv --avoid $(ECO_AVOID) --out $(ECO_TARGETS); \
+	  fi; \
+	  cat $(ECO_MOVABLE) $(ECO_ESCALATED) $(ECO_AVOID) | cmp -s - $(ECO_MOVABLE).last && [ $$pass -ge 2 ] && break; \
 	done; true
 
 # SPLICE
@@ -76,14 +86,14 @@ $(ECO_TILE)/5_5_connect.routed.def: $(ECO_TILE)/hash/5_5_connect.sha
 # of the whole tile. Each neighbour that the route moved goes back to its released wiring unless a check
 # finds a marker beside it.
 $(ECO_TILE)/hash/5_6_eco.sha: FORCE $(ECO_TILE)/5_5_connect.routed.def
-	@$(ECO_HASH) $@ $(ECO_TILE)/5_5_connect.routed.def $(ECO_MOVABLE) $(ECO_ESCALATED) flow/tile_eco/wires.py \
+	@$(ECO_HASH) $@ $(ECO_TILE)/5_5_connect.routed.def $(ECO_MOVABLE) $(ECO_ESCALATED) $(ECO_TARGETS) flow/tile_eco/wires.py \
 	  flow/tile_eco/eco.tcl $(ECO_TILE_SCRIPTS)
 
 $(ECO_TILE)/5_6_eco.odb: $(ECO_TILE)/hash/5_6_eco.sha
 	@echo "== ldpc_tile_eco splice"
 	@python3 flow/tile_eco/wires.py splice --def $(ECO_TILE)/5_4_prune.def --routed $(ECO_TILE)/5_5_connect.routed.def \
 	  --joins $(ECO_TILE)/reports/5_4_prune.joins.tsv --pins $(ECO_TILE)/reports/5_3_rewire.pins.tsv \
-	  --targets $(ECO_TILE)/reports/5_4_targets.tsv --movable $(ECO_MOVABLE) --escalated $(ECO_ESCALATED) \
+	  --targets $(ECO_TARGETS) --movable $(ECO_MOVABLE) --escalated $(ECO_ESCALATED) \
 	  --out $(ECO_TILE)/5_6_splice.def --report $(ECO_TILE)/reports/5_6_splice.tsv
 	@: > $(ECO_TILE)/reports/5_6_eco.kept
 	@for pass in 1 2 3; do \

@@ -490,6 +490,16 @@ CLEARANCE = {'M3': (15, 72), 'M4': (72, 20)}
 CUT_CLEARANCE = 72
 END_CLEARANCE = 72
 BUCKET = 1000
+AVOID_RADIUS = 1000
+
+
+def read_list_lines(path):
+    if not path:
+        return []
+    try:
+        return [line for line in open(path).read().split('\n') if line.strip()]
+    except FileNotFoundError:
+        return []
 
 
 class Index:
@@ -567,6 +577,11 @@ def command_targets(args):
     with open(args.joins) as handle:
         handle.readline()
         joins = [line.rstrip('\n').split('\t') for line in handle if line.strip()]
+    # Places that an earlier route found crowded, by join.
+    avoid = collections.defaultdict(list)
+    for line in read_list_lines(args.avoid):
+        join, x, y = line.split()
+        avoid[join].append((int(x), int(y)))
     out = open(args.out, 'w')
     out.write('net\tjoin\tport_layer\tx1\ty1\tx2\ty2\tvia_layer\tvia\tx\ty\tdistance_um\n')
     missing = []
@@ -592,6 +607,8 @@ def command_targets(args):
                 low, high = min(y1, y2) + END_CLEARANCE, max(y1, y2) - END_CLEARANCE
                 places = [(x1, v) for v in range(low + (offset - low) % step, high + 1, step)]
             for (x, y) in places:
+                if any(abs(x - ax) + abs(y - ay) < AVOID_RADIUS for (ax, ay) in avoid[join]):
+                    continue
                 distance = abs(x - px) + abs(y - py)
                 if best is not None and distance >= best[0]:
                     continue
@@ -686,6 +703,21 @@ def command_scratch(args):
     print(f'wires.py: {len(escalated)} nets routed again below M5 with {count} ports')
 
 
+# MOVED PORTS
+def command_avoid(args):
+    """Adds the present places of the listed joins' ports to the places to avoid."""
+    joins = set(read_list(args.joins))
+    lines = read_list_lines(args.avoid)
+    with open(args.targets) as handle:
+        handle.readline()
+        for line in handle:
+            row = line.rstrip('\n').split('\t')
+            if row[1] in joins:
+                lines.append(f'{row[1]} {row[9]} {row[10]}')
+    with open(args.avoid, 'w') as handle:
+        handle.write(''.join(f'{line}\n' for line in lines))
+
+
 # RESTORE
 def command_restore(args):
     """The spliced DEF with every moved neighbour back on its released wiring, but for those that a
@@ -766,15 +798,24 @@ def command_movable(args):
     lost = {net for net, shapes in pins.items() if any(s['role'] == 'left' for s in shapes)}
     size = {net: len({(s['inst'], s['pin']) for s in shapes}) for net, shapes in pins.items()}
     named = set()
+    retarget = set()
     for match in re.finditer(r'violation type: ([^\n]+)\n\s*srcs: ([^\n]*)', open(args.markers).read()):
         if match.group(1) in STAND_IN_MARKERS:
             continue
-        nets = {owners.get(name, name) for name in re.findall(r'net:(\S+)', match.group(2))} & changed
+        names = re.findall(r'net:(\S+)', match.group(2))
+        # A marker at a join moves the join's port rather than routing its net again.
+        joined = [name for name in names if name in owners]
+        if joined:
+            retarget.update(joined)
+            continue
+        nets = set(names) & changed
         if nets:
             named.add(min(nets, key=lambda net: (net not in lost, size[net], net)))
     with open(args.escalate, 'w') as handle:
         handle.write(''.join(f'{net}\n' for net in sorted(named)))
-    print(f'wires.py: {len(boxes)} markers, {len(found)} neighbours free to move, {len(named)} changed nets named')
+    with open(args.retarget, 'w') as handle:
+        handle.write(''.join(f'{join}\n' for join in sorted(retarget)))
+    print(f'wires.py: {len(boxes)} markers, {len(found)} neighbours free to move, {len(named)} changed nets named, {len(retarget)} joins to move')
 
 
 def main():
@@ -801,6 +842,7 @@ def main():
     third.add_argument('--joins', required=True)
     third.add_argument('--pins', required=True)
     third.add_argument('--out', required=True)
+    third.add_argument('--avoid')
     fourth = commands.add_parser('movable')
     fourth.add_argument('--def', dest='definition', required=True)
     fourth.add_argument('--pins', required=True)
@@ -809,6 +851,7 @@ def main():
     fourth.add_argument('--out', required=True)
     fourth.add_argument('--joins', required=True)
     fourth.add_argument('--escalate', required=True)
+    fourth.add_argument('--retarget', required=True)
     sixth = commands.add_parser('scratch')
     sixth.add_argument('--def', dest='definition', required=True)
     sixth.add_argument('--joins', required=True)
@@ -826,8 +869,12 @@ def main():
     seventh.add_argument('--reach', type=int, default=200)
     seventh.add_argument('--keep-out', dest='keep_out', required=True)
     seventh.add_argument('--out', required=True)
+    eighth = commands.add_parser('avoid')
+    eighth.add_argument('--joins', required=True)
+    eighth.add_argument('--targets', required=True)
+    eighth.add_argument('--avoid', required=True)
     args = parser.parse_args()
-    {'restore': command_restore, 'prune': command_prune, 'splice': command_splice, 'targets': command_targets,
+    {'avoid': command_avoid, 'restore': command_restore, 'prune': command_prune, 'splice': command_splice, 'targets': command_targets,
      'movable': command_movable, 'scratch': command_scratch}[args.command](args)
 
 
