@@ -84,3 +84,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 047,2026-12-26,ba23114,ldpc_tile,eco,22.6,0.0,8.7,,143,4453.7,0.612,,"047b: cut back below M5 and join on M2 to M4 (committed); 64 pins, 112 nets, no M5-and-above shape changed; 143 markers in the router's check of the whole tile; amendment check and amended bench pass on the netlist"
 047,2026-12-26,ba23114,ldpc_tile,eco,,,,,0,,,,"047c: 047b repaired by the router with every net free: no marker, but 22 more nets moved and the M5/M6 wires of 27 nets changed; not taken"
 047,2026-12-26,ba23114,ldpc_tile,signoff,22.8,,8.6,,143,4414.2,,,"047d: the tile sign-off on 047b from the patched copy: 24 checks pass (frozen, goals, equiv, bench, slack among them); routing, drc and lvs fail on the joins (6 shorts), record has no row"
+047,2026-12-26,1b05fe2,ldpc_tile,signoff,22.5,,8.7,,0,4414.2,,,"047e: ports on free places, neighbours set free, changed nets routed again below M5: 0 markers on the kit's rules, 158 nets rerouted; sign-off fails electrical (net1691 routed again at twice its wire, 8 pins at 349 ps against 320 ps of slew at SS) and record"
+047,2026-12-26,7a6cfc2,ldpc_tile,signoff,22.5,,8.7,,0,4414.2,,,"047f: joins moved at markers instead: 0 markers on the kit's rules, 146 nets rerouted (112 and 34 neighbours), no M5+ or clock change; sign-off passes 27 checks, record has no row yet"

@@ -36,12 +36,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The 112 column bit nets that lose or gain a pin of the 64 moved terms, and 46 signal nets beside them
+# The 112 column bit nets that lose or gain a pin of the 64 moved terms, and 34 signal nets beside them
 # with no wire above M4 and no clock, which the joins' route moved on M2 to M4 where every net held
 # left markers (run 047). Every clock net and every wire on M5 and above stays as released.
 [[goal]]
 figure = "nets_rerouted"
-max = 158
+max = 146
 
 # MODES
 [[mode]]
