@@ -29,7 +29,7 @@ ci_side = $(if $(CI_CORES_$(1)_$(2)),nice -n 10)
 
 # The top's early run is named first, so that it takes a free job as soon as its DEF is written.
 CI_CHECKS = ci-early-$(lastword $(LEVELS)) $(foreach level,$(LEVELS),ci-function-$(level) ci-checks-$(level)) \
-	ci-function-eco ci-selftest ci-docs exception-premises exception-premises-fault gate-checks gate-checks-fault
+	ci-function-eco ci-eco-patch ci-selftest ci-docs exception-premises exception-premises-fault gate-checks gate-checks-fault
 
 .PHONY: ci ci-all ci-function ci-flow ci-checks ci-selftest
 ci:
@@ -84,6 +84,11 @@ ci-function-eco: $$(ECO_TREE)/.patched
 	cd $(ECO_TREE) && $(call ci_side,function,ldpc_tile) $(SIGNOFF) run signoff/ldpc_tile_eco.toml --only lock,design,bench \
 	  $(call ci_cores,function,ldpc_tile) --out $(abspath $(CI_OUT))/function_ldpc_tile_eco 2>&1 | \
 	  tee $(abspath $(CI_OUT))/function_ldpc_tile_eco.log
+
+# The patch of the ECO keeps to its scope, and the amended vectors satisfy the amended code. The checks
+# that read release 1.1 from the history run in make signoff, since a checkout may hold no history.
+.PHONY: ci-eco-patch
+ci-eco-patch: eco-patch-scope eco-patch-scope-fault eco-model-check
 
 # The documents parse without warnings.
 .PHONY: ci-docs

@@ -153,7 +153,7 @@ ECO_SIM_INPUTS = $(ECO_TILE)/6_final.v $(RELEASE_TOP)/6_final.v $(RELEASE_TILE)/
 ECO_FLAT_CHECKS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),eco-flat-timing-$(mode)-$(corner)))
 ECO_OWN_CHECKS := $(foreach corner,$(CORNERS),eco-skew-$(corner)) $(ECO_FLAT_CHECKS) eco-flat-timing-both-levels \
 	eco-scan-shift eco-reset-four-state eco-exception-premises eco-gate-checks eco-lef-compare-fault \
-	eco-liberty-compare-fault
+	eco-liberty-compare-fault eco-amendment-check eco-bench-eco-netlist eco-patch-checks
 
 .PHONY: eco-skew eco-flat-timing eco-flat-timing-both-levels eco-scan-shift eco-reset-four-state \
 	eco-exception-premises eco-gate-checks

@@ -229,4 +229,34 @@ eco-model-check-fault: $(ECO_TREE)/.patched eco/check_vectors.py
 # and eco-bench-eco-netlist take once it is written.
 .PHONY: eco-patch-checks
 eco-patch-checks: eco-patch-current eco-amendment-check-synth $(addprefix eco-amendment-check-fault-,$(ECO_FAULTS) bit) \
-	eco-bench-release-netlist-fails eco-bench-eco-netlist-synth eco-model-check eco-model-check-fault
+	eco-bench-release-netlist-fails eco-bench-eco-netlist-synth eco-model-check eco-model-check-fault eco-patch-scope \
+	eco-patch-scope-fault
+
+# SCOPE OF THE PATCH
+# The copy has no locked folder beside it, so its sign-off runs read the lock check as N/A. The patch
+# may therefore touch the generator, the package and the tile's test inputs alone, and nothing that the
+# lock holds, such as a bench or the limits.
+ECO_PATCH_SCOPE := model/code_table.py rtl/ldpc_code_pkg.sv tests/cases/tile_beats.hex tests/cases/tile_parity.hex
+
+# $(1): patch
+eco_scope_run = python3 -c 'import re, sys; \
+	touched = set(re.findall(r"^\+\+\+ b/(\S+)", open(sys.argv[1]).read(), re.M)); \
+	outside = sorted(touched - set(sys.argv[2:])); \
+	print("eco-patch-scope: the patch touches " + (", ".join(outside) if outside else "nothing else") + \
+	  (" outside its scope" if outside else " than the generator, the package and the tile vectors")); \
+	sys.exit(1 if outside or not touched else 0)' $(1) $(ECO_PATCH_SCOPE)
+
+.PHONY: eco-patch-scope eco-patch-scope-fault
+eco-patch-scope:
+	@$(call eco_scope_run,$(ECO_PATCH))
+
+# Passes only if the check fails on a copy of the patch that also edits the tile's bench.
+eco-patch-scope-fault:
+	@mkdir -p $(ECO_OUT)
+	@{ cat $(ECO_PATCH); printf -- '--- a/tb/ldpc_tile_tb.sv\n+++ b/tb/ldpc_tile_tb.sv\n@@ -1 +1 @@\n-x\n+y\n'; } \
+	  > $(ECO_OUT)/scope_fault.patch
+	@if $(call eco_scope_run,$(ECO_OUT)/scope_fault.patch) > $(ECO_OUT)/scope_fault.log; then \
+	  cat $(ECO_OUT)/scope_fault.log; echo "$@: the check passed a patch that edits a bench"; exit 1; fi
+	@grep -q "touches tb/ldpc_tile_tb.sv outside its scope" $(ECO_OUT)/scope_fault.log || \
+	  { cat $(ECO_OUT)/scope_fault.log; echo "$@: the check failed for another reason"; exit 1; }
+	@echo "$@: the bench edit was found outside the patch's scope"
