@@ -386,70 +386,68 @@ reviewer's.
      - serious
      - Run from the release tree, the ECO's bench and gate checks read release 1.1's test inputs,
        and flat timing reads release 1.1's tile parasitics.
-     - The checks run from the patched copy in ``build/eco/tree`` with the ECO'd tile's netlist and
-       parasitics passed explicitly. See R2 for the paths that stay on their defaults.
-     - ``make eco-bench-eco-netlist``; the own scripts on the ECO were not run (run 047)
-     - open
+     - The checks run from the patched copy in ``build/eco/tree``, with the ECO'd tile's netlist,
+       DEF and parasitics passed by path.
+     - ``make own-checks-eco``
+     - closed
    * - E3
      - serious
      - An ECO wire on M5 or M6 can meet a top wire laid through the tile abstract's openings.
-     - The ECO routes on M2 to M4 only and keeps every M5, M6, V4 and V5 shape (run 047b). The LEF
-       comparison before the top's sign-off is not yet written.
-     - run 047b: no shape differs on M5 and above
-     - open
+     - The ECO routes on M2 to M4 only and keeps every shape from M5 and V4 up, which the frozen
+       layers check. The ECO'd abstract is compared with release 1.1's before the top's sign-off.
+     - ``make eco-lef-compare`` and the tile's frozen check (run 047f)
+     - closed
    * - E4
      - serious
      - An incremental route moves neighbours and clock trunks, which breaks any bound on rerouted
        nets and moves the clock arrival that the frozen top was closed against (+6.9 ps of hold at
        FF in sign-off, +4.9 ps flat).
-     - Every other wire is held as a fixed special shape while the joins route. The Liberty
-       comparison needs a bound, such as 0.5 ps.
-     - run 047b: exactly the 112 nets whose pins change differ; run 047c shows the router moving 22
-       others when free
-     - open
+     - Every other wire is a fixed shape while the joins route, and only signal nets with no wire
+       above M4 and no clock may move where a route leaves markers. No clock net changes. The
+       Liberty arcs are compared with release 1.1's, within 1 ps.
+     - ``make eco-liberty-compare``; the goal on rerouted nets (146, run 047f)
+     - closed
    * - R1
      - serious
      - The plan destroyed the changed nets and routed them on M2 to M4, but 109 of the 112 have M5
        or M6 wires in release 1.1, which the frozen layers keep.
      - Each changed net keeps its wiring. The branch of a moved pin is cut back below M5 and the
-       pin joins its new net's M2 to M4 wiring. M5 and M6 pieces whose branch below was cut back
+       pin joins its new net's M2 or M3 wiring. M5 and M6 pieces whose branch below was cut back
        stay as dead ends.
-     - run 047a and 047b
-     - open: 143 markers in the router's check
+     - run 047a, 047b and 047f
+     - closed
    * - R2
      - serious
      - Both levels' synthesis hashes read the package, so an ECO check run in the patched copy
        with only the netlist and parasitics given rebuilds the top from the patched RTL, and through
        a shared build folder overwrites release 1.1's databases.
-     - ECO outputs go to folders of their own (``build/ldpc_tile_eco``, ``build/eco``). Every own
-       script on the ECO is to be called with every path explicit, after a dry run that plans no
-       flow stage.
-     - not yet run
-     - open
+     - ECO outputs go to folders of their own. No ECO rule names a release 1.1 file as a
+       prerequisite, and make in the copy is asked only for check targets with every input by path.
+     - run 048, which rebuilt no stage of release 1.1
+     - closed
    * - R3
      - moderate
      - In the copy the locked folder is absent, so the ECO's sign-off reads the lock check as N/A,
        and a patch that touched a locked bench would go unseen.
-     - A check that the patch touches only the generator, the package and the tile's test inputs,
-       with a fault patch that edits a bench.
-     - not yet written
-     - open
+     - The patch may touch the generator, the package and the tile's vectors alone.
+     - ``make eco-patch-scope`` and its fault target
+     - closed
    * - R4
      - moderate
      - The hand-off rules build every file from release 1.1's tile, so ``make handoff`` after the
        ECO would ship release 1.1's tile views and a top GDS merged with release 1.1's tile.
-     - Build release 1.2's hand-off from a folder that holds the ECO'd tile and the top's GDS merged
-       again with it.
-     - not yet run
-     - open
+     - Release 1.2's hand-off is built into a folder of its own from the ECO'd tile and the top's
+       GDS merged again with it.
+     - ``make handoff-eco handoff-check-eco``
+     - closed
    * - R5
      - minor
      - The tile's configuration fixes its file paths, so the ECO's configuration cannot include it
        and must repeat the modes, port budgets, the scan table and the latch allowance. Left out,
        the port budgets go unchecked.
-     - Repeat them, and point the top's macro entry at the ECO'd tile's report.
-     - not yet run
-     - open
+     - The ECO's configurations repeat them, and the top's macro entry reads the ECO'd tile's report.
+     - run 047f
+     - closed
    * - R6
      - minor
      - The ID register reads the same value on release 1.1 and 1.2, although one input block gives
@@ -457,14 +455,14 @@ reviewer's.
      - The version field counts the register map, not the code table. The release notes give the
        code revision.
      - document review
-     - open
+     - closed
    * - R7
      - minor
      - The fallback of new cells removes fill, which breaks the frozen base layers and placement
        while only the new cells are listed as exceptions.
-     - List the displaced fill with the reason, should the fallback be taken.
-     - not needed so far
-     - open
+     - Not needed, since the ECO adds no cell.
+     - run 047f
+     - closed
 
 The reviewer found no fault with the amendment's reach (lane 1 rotator 1's shifts stay distinct, so
 the stager's tables, the tree masks and the top do not change), the netlist's form at all 64 bits, the

@@ -155,3 +155,12 @@ $(ECO_TILE)/reports/6_final.%.figures: $(ECO_TILE)/hash/6_final_views.sha
 	@$(ldpc_tile_eco_ENV) FLOW_INPUT=6_final FLOW_OUTPUT=6_final.$* \
 	  FLOW_MODE=$(word 1,$(subst ., ,$*)) FLOW_CORNER=$(word 2,$(subst ., ,$*)) \
 	  $(PNR_RUN) flow/timing.tcl > $(ECO_TILE)/logs/timing_$*.log 2>&1 || { tail -5 $(ECO_TILE)/logs/timing_$*.log; exit 1; }
+
+# PICTURE
+# The wiring that the ECO added (changed nets red, moved neighbours blue) and removed (yellow), with
+# the moved pins in white, over the tile's rows.
+.PHONY: ldpc_tile_eco-picture
+ldpc_tile_eco-picture: $(ECO_TILE)/6_final.odb flow/tile_eco/picture.py
+	@python3 flow/tile_eco/picture.py --released $(BUILD)/ldpc_tile/6_final.def --eco $(ECO_TILE)/6_final.def \
+	  --pins $(ECO_TILE)/reports/5_3_rewire.pins.tsv --out $(ECO_TILE)/eco_nets.ppm
+	@$(IMAGE_CONVERT) $(ECO_TILE)/eco_nets.ppm -resize 300x -strip doc/images/ldpc_tile_eco_nets.png
