@@ -1,8 +1,10 @@
 # HAND-OFF VIEWS
 # The views that chip integration receives, from each level's final database, in build/handoff/<level>/
 # with a manifest of the files and the commit and run that they came from. Rules are evaluated before
-# the levels' own, so their prerequisites name files by path or expand late ($$).
+# the levels' own, so their prerequisites name files by path or expand late ($$). HANDOFF_BUILD holds
+# each level's final database, parasitics, layout and views in <level>/, as the build folder does.
 HANDOFF_OUT := $(BUILD)/handoff
+HANDOFF_BUILD = $(BUILD)
 HANDOFF_LOGS := $(HANDOFF_OUT)/logs
 HANDOFF_RUN ?= unrecorded
 HANDOFF_LEVELS := ldpc_tile ldpc_top
@@ -27,39 +29,39 @@ define handoff_rules
 $(1)_HANDOFF_FILES := $(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v \
 	$(1)_physical.v $(1).spef $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(1)_clocks.txt
 
-$(HANDOFF_OUT)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.gds
+$(HANDOFF_OUT)/$(1)/$(1).gds: $(HANDOFF_BUILD)/$(1)/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_OUT)/$(1)/$(1).spef: $(BUILD)/$(1)/6_final.odb
+$(HANDOFF_OUT)/$(1)/$(1).spef: $(HANDOFF_BUILD)/$(1)/6_final.odb
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/6_final.spef $$@
+	cp $(HANDOFF_BUILD)/$(1)/6_final.spef $$@
 
-$(HANDOFF_OUT)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views/$(1)_%.lib
+$(HANDOFF_OUT)/$(1)/$(1)_%.lib: $(HANDOFF_BUILD)/$(1)/views/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 # Without physical cells, as the netlists that equivalence and simulation take are written.
-$(HANDOFF_OUT)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.odb flow/netlist.tcl $$$$(FLOW_COMMON)
+$(HANDOFF_OUT)/$(1)/$(1).v: $(HANDOFF_BUILD)/$(1)/6_final.odb flow/netlist.tcl $$$$(FLOW_COMMON)
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	@echo "== $(1) hand-off netlist"
-	@$$($(1)_ENV) FLOW_INPUT=6_final FLOW_OUTPUT=$$(abspath $$(basename $$@)) \
+	@$$($(1)_ENV) FLOW_BUILD=$(HANDOFF_BUILD)/$(1) FLOW_INPUT=6_final FLOW_OUTPUT=$$(abspath $$(basename $$@)) \
 	  $$(PNR_RUN) flow/netlist.tcl > $(HANDOFF_LOGS)/$(1)_netlist.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$(1)_netlist.log; exit 1; }
 	@test -s $$@
 
-$(HANDOFF_OUT)/$(1)/$(1)_physical.v: $(BUILD)/$(1)/6_final.odb flow/handoff.tcl $$$$(FLOW_COMMON)
+$(HANDOFF_OUT)/$(1)/$(1)_physical.v: $(HANDOFF_BUILD)/$(1)/6_final.odb flow/handoff.tcl $$$$(FLOW_COMMON)
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	@echo "== $(1) hand-off netlist with physical cells"
-	@$$($(1)_ENV) FLOW_INPUT=6_final FLOW_VIEW=netlist FLOW_OUTPUT=$$@ \
+	@$$($(1)_ENV) FLOW_BUILD=$(HANDOFF_BUILD)/$(1) FLOW_INPUT=6_final FLOW_VIEW=netlist FLOW_OUTPUT=$$@ \
 	  $$(PNR_RUN) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)_physical.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$(1)_physical.log; exit 1; }
 	@test -s $$@
 
 # One session for each mode, with every corner.
-$(HANDOFF_OUT)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/6_final.odb flow/handoff.tcl $$$$(FLOW_COMMON) $$$$($(1)_SDC) \
+$(HANDOFF_OUT)/$(1)/$(1)_%.sdc: $(HANDOFF_BUILD)/$(1)/6_final.odb flow/handoff.tcl $$$$(FLOW_COMMON) $$$$($(1)_SDC) \
 		$$$$($(1)_SETTINGS) $$$$($(1)_LIBS_SS) $$$$($(1)_LIBS_TT) $$$$($(1)_LIBS_FF)
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	@echo "== $(1) hand-off constraints $$*"
-	@$$($(1)_ENV) FLOW_INPUT=6_final FLOW_VIEW=$$* FLOW_OUTPUT=$$@ \
+	@$$($(1)_ENV) FLOW_BUILD=$(HANDOFF_BUILD)/$(1) FLOW_INPUT=6_final FLOW_VIEW=$$* FLOW_OUTPUT=$$@ \
 	  $$(PNR_RUN) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)_sdc_$$*.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/$(1)_sdc_$$*.log; exit 1; }
 	@test -s $$@
 
@@ -68,25 +70,26 @@ $(HANDOFF_OUT)/$(1)/$(1)_clocks.txt: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_O
 	  echo "# final layout; the port budgets of each mode's SDC count from it. Offset: the reference"; \
 	  echo "# register that the SDC names in its place, less the mean. Written by mk/handoff.mk."; \
 	  echo "# mode    clock       corner  mean offset  reference"; \
-	  cat $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/reports/handoff_$(mode).clocks); } > $$@
+	  cat $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/$(1)/reports/handoff_$(mode).clocks); } > $$@
 
+# The database named is HANDOFF_DATABASE_<level> where it is set, and HANDOFF_MANIFEST_ARGS_<level> adds lines.
 $(HANDOFF_OUT)/$(1)/manifest.txt: FORCE flow/handoff_manifest.py $$(addprefix $(HANDOFF_OUT)/$(1)/,$$($(1)_HANDOFF_FILES))
 	@python3 flow/handoff_manifest.py --level $(1) --folder $$(@D) --run '$(HANDOFF_RUN)' \
-	  --source $(BUILD)/$(1)/6_final.odb --out $$@
+	  --source $$(or $$(HANDOFF_DATABASE_$(1)),$(HANDOFF_BUILD)/$(1)/6_final.odb) $$(HANDOFF_MANIFEST_ARGS_$(1)) --out $$@
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # ABSTRACTS
 # The tile's is the one that the top was built with.
-$(HANDOFF_OUT)/ldpc_tile/ldpc_tile.lef: $(BUILD)/ldpc_tile/views/ldpc_tile.lef
+$(HANDOFF_OUT)/ldpc_tile/ldpc_tile.lef: $(HANDOFF_BUILD)/ldpc_tile/views/ldpc_tile.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_OUT)/ldpc_top/ldpc_top.lef: $(BUILD)/ldpc_top/views/ldpc_top.lef $(BUILD)/ldpc_top/6_final.odb \
+$(HANDOFF_OUT)/ldpc_top/ldpc_top.lef: $(HANDOFF_BUILD)/ldpc_top/views/ldpc_top.lef $(HANDOFF_BUILD)/ldpc_top/6_final.odb \
 		flow/handoff_lef.py flow/abstract_edge.py
 	@mkdir -p $(@D)
-	$(LAYOUT_PYTHON) flow/handoff_lef.py --abstract $< --def $(BUILD)/ldpc_top/6_final.def \
+	$(LAYOUT_PYTHON) flow/handoff_lef.py --abstract $< --def $(HANDOFF_BUILD)/ldpc_top/6_final.def \
 	  --ring $(HANDOFF_RING_UM) --cover $(HANDOFF_COVER_LAYERS) --supply-layer $(HANDOFF_SUPPLY_LAYER) --out $@
 
 # CHECKS
@@ -164,13 +167,13 @@ handoff_pins_ldpc_top := M4 M5
 handoff-check-lef: $(foreach level,$(HANDOFF_LEVELS),handoff-check-lef-$(level))
 handoff-check-gds: $(foreach level,$(HANDOFF_LEVELS),handoff-check-gds-$(level))
 
-handoff-check-lef-%: $$(HANDOFF_LEF) $(BUILD)/%/6_final.odb checks/handoff_lef.py
-	$(LAYOUT_PYTHON) checks/handoff_lef.py --lef $(HANDOFF_LEF) --def $(BUILD)/$*/6_final.def --macro $* \
+handoff-check-lef-%: $$(HANDOFF_LEF) $(HANDOFF_BUILD)/%/6_final.odb checks/handoff_lef.py
+	$(LAYOUT_PYTHON) checks/handoff_lef.py --lef $(HANDOFF_LEF) --def $(HANDOFF_BUILD)/$*/6_final.def --macro $* \
 	  --reach $(HANDOFF_PIN_REACH_UM) $(if $(filter ldpc_top,$*),--supply-layer $(HANDOFF_SUPPLY_LAYER))
 
-handoff-check-gds-%: $$(HANDOFF_GDS) $$(if $$(filter ldpc_top,$$*),$$(HANDOFF_TILE_GDS)) $(BUILD)/%/6_final.odb \
+handoff-check-gds-%: $$(HANDOFF_GDS) $$(if $$(filter ldpc_top,$$*),$$(HANDOFF_TILE_GDS)) $(HANDOFF_BUILD)/%/6_final.odb \
 		checks/handoff_gds.py
-	$(LAYOUT_PYTHON) checks/handoff_gds.py --gds $(HANDOFF_GDS) --top $* --def $(BUILD)/$*/6_final.def \
+	$(LAYOUT_PYTHON) checks/handoff_gds.py --gds $(HANDOFF_GDS) --top $* --def $(HANDOFF_BUILD)/$*/6_final.def \
 	  --lyt $(LAYOUT_TECH) --cells $(CELL_GDS) --metals $(handoff_metals_$*) --pins $(handoff_pins_$*) \
 	  $(if $(filter ldpc_top,$*),--macro ldpc_tile $(HANDOFF_TILE_GDS))
 
@@ -181,9 +184,9 @@ HANDOFF_PHYSICAL_NETLIST = $(HANDOFF_OUT)/$*/$*_physical.v
 
 handoff-check-netlist: $(foreach level,$(HANDOFF_LEVELS),handoff-check-netlist-$(level))
 
-handoff-check-netlist-%: $$(HANDOFF_PHYSICAL_NETLIST) $(HANDOFF_OUT)/$$*/$$*.v $(BUILD)/%/6_final.odb \
+handoff-check-netlist-%: $$(HANDOFF_PHYSICAL_NETLIST) $(HANDOFF_OUT)/$$*/$$*.v $(HANDOFF_BUILD)/%/6_final.odb \
 		checks/handoff_netlist.py
-	python3 checks/handoff_netlist.py --def $(BUILD)/$*/6_final.def --physical $(HANDOFF_PHYSICAL_NETLIST) \
+	python3 checks/handoff_netlist.py --def $(HANDOFF_BUILD)/$*/6_final.def --physical $(HANDOFF_PHYSICAL_NETLIST) \
 	  --logical $(HANDOFF_OUT)/$*/$*.v --physical-cells $(foreach cells,$(HANDOFF_PHYSICAL_CELLS),'$(cells)')
 
 # CONSTRAINTS
@@ -203,8 +206,8 @@ handoff-check-sdc-%: $$(HANDOFF_SDC) checks/handoff_sdc.tcl
 	@CHECK_CORNER=$(handoff_corner) CHECK_TOLERANCE_PS=$(HANDOFF_SDC_TOLERANCE_PS) \
 	  CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $($(handoff_level)_LEFS)' \
 	  CHECK_LIBS='$(call corner_libs,$(handoff_corner)) $($(handoff_level)_LIBS_$(handoff_corner))' \
-	  CHECK_ODB=$(BUILD)/$(handoff_level)/6_final.odb CHECK_SPEF=$(BUILD)/$(handoff_level)/6_final.spef \
-	  CHECK_SDC=$(HANDOFF_SDC) CHECK_SLACK=$(BUILD)/$(handoff_level)/reports/handoff_$(handoff_mode).slack \
+	  CHECK_ODB=$(HANDOFF_BUILD)/$(handoff_level)/6_final.odb CHECK_SPEF=$(HANDOFF_BUILD)/$(handoff_level)/6_final.spef \
+	  CHECK_SDC=$(HANDOFF_SDC) CHECK_SLACK=$(HANDOFF_BUILD)/$(handoff_level)/reports/handoff_$(handoff_mode).slack \
 	  $(PNR_RUN) checks/handoff_sdc.tcl > $(HANDOFF_CHECK_OUT)/sdc_$*.log 2>&1 || { tail -5 $(HANDOFF_CHECK_OUT)/sdc_$*.log; exit 1; }
 	@grep "HANDOFF SDC" $(HANDOFF_CHECK_OUT)/sdc_$*.log
 
@@ -213,10 +216,10 @@ handoff-check-sdc-%: $$(HANDOFF_SDC) checks/handoff_sdc.tcl
 # to the mean arrival, so every budget moves against the chip by that register's offset. 1 ps is 5% of
 # the 20.3 ps setup uncertainty of clk and an eighth of the 8 ps hold uncertainty.
 HANDOFF_REFERENCE_PS := 1.0
-HANDOFF_REFERENCE_CLOCKS = $(foreach mode,$(HANDOFF_MODES),$(BUILD)/ldpc_top/reports/handoff_$(mode).clocks)
+HANDOFF_REFERENCE_CLOCKS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/ldpc_top/reports/handoff_$(mode).clocks)
 
 # The reports are written in the session that writes each mode's SDC.
-$(BUILD)/ldpc_top/reports/handoff_%.clocks: $(HANDOFF_OUT)/ldpc_top/ldpc_top_%.sdc ;
+$(HANDOFF_BUILD)/ldpc_top/reports/handoff_%.clocks: $(HANDOFF_OUT)/ldpc_top/ldpc_top_%.sdc ;
 
 handoff-check-reference: $$(HANDOFF_REFERENCE_CLOCKS) checks/handoff_reference.py
 	python3 checks/handoff_reference.py --clocks $(HANDOFF_REFERENCE_CLOCKS) --modes $(HANDOFF_MODES) \
@@ -257,7 +260,7 @@ handoff-check-liberty-fault: $(HANDOFF_CHECK_OUT)/flat_SS.txt $(HANDOFF_OUT)/ldp
 	  { echo "handoff-check-liberty-fault: the edited arc is not among the misses"; exit 1; }
 	@echo "handoff-check-liberty-fault: the edited arc was found"
 
-handoff-check-lef-fault: $(HANDOFF_OUT)/ldpc_tile/ldpc_tile.lef $(BUILD)/ldpc_tile/6_final.odb
+handoff-check-lef-fault: $(HANDOFF_OUT)/ldpc_tile/ldpc_tile.lef $(HANDOFF_BUILD)/ldpc_tile/6_final.odb
 	@mkdir -p $(HANDOFF_FAULT_OUT)
 	@perl -0777 -pe '$(HANDOFF_FAULT_PIN)' \
 	  $< > $(HANDOFF_FAULT_OUT)/ldpc_tile.lef
@@ -280,7 +283,7 @@ handoff-check-gds-fault: $(HANDOFF_TILE_GDS) $(HANDOFF_OUT)/ldpc_top/ldpc_top.gd
 	  { echo "handoff-check-gds-fault: the changed layer is not among the faults"; exit 1; }
 	@echo "handoff-check-gds-fault: the missing shape was found"
 
-handoff-check-outline-fault: $(HANDOFF_TILE_GDS) $(BUILD)/ldpc_tile/6_final.odb
+handoff-check-outline-fault: $(HANDOFF_TILE_GDS) $(HANDOFF_BUILD)/ldpc_tile/6_final.odb
 	@mkdir -p $(HANDOFF_FAULT_OUT)
 	@$(LAYOUT_PYTHON) -c "import klayout.db as db; layout = db.Layout(); layout.read('$<'); \
 	  shapes = layout.cell('ldpc_tile').shapes(layout.find_layer(50, 0)); shape = next(iter(shapes.each())); \
@@ -330,8 +333,8 @@ handoff-check-reference-fault: $(HANDOFF_REFERENCE_CLOCKS)
 	@mkdir -p $(HANDOFF_FAULT_OUT)
 	@cp $^ $(HANDOFF_FAULT_OUT)/
 	@perl -pe 's/^(func\s+clk\s+SS\s+\S+\s+)\S+/sprintf("%s%.1f", $$1, $(HANDOFF_REFERENCE_PS) + 0.1)/e' \
-	  $(BUILD)/ldpc_top/reports/handoff_func.clocks > $(HANDOFF_FAULT_OUT)/handoff_func.clocks
-	@! cmp -s $(BUILD)/ldpc_top/reports/handoff_func.clocks $(HANDOFF_FAULT_OUT)/handoff_func.clocks || \
+	  $(HANDOFF_BUILD)/ldpc_top/reports/handoff_func.clocks > $(HANDOFF_FAULT_OUT)/handoff_func.clocks
+	@! cmp -s $(HANDOFF_BUILD)/ldpc_top/reports/handoff_func.clocks $(HANDOFF_FAULT_OUT)/handoff_func.clocks || \
 	  { echo "handoff-check-reference-fault: no offset to raise"; exit 1; }
 	@if $(MAKE) --no-print-directory handoff-check-reference \
 	  HANDOFF_REFERENCE_CLOCKS='$(addprefix $(HANDOFF_FAULT_OUT)/,$(notdir $^))' \
@@ -341,3 +344,81 @@ handoff-check-reference-fault: $(HANDOFF_REFERENCE_CLOCKS)
 	@grep "past the bound: handoff_func.clocks line [0-9]*: func clk SS offset" $(HANDOFF_FAULT_OUT)/reference.log || \
 	  { echo "handoff-check-reference-fault: the raised offset is not among the misses"; exit 1; }
 	@echo "handoff-check-reference-fault: the raised offset was found"
+
+# RELEASE 1.2
+# The tile after its ECO and release 1.1's top, whose GDS is the one merged again with that tile, by the
+# rules above into build/handoff_eco. They read links in HANDOFF_ECO_SOURCE, which no rule of the flow or
+# of the ECO builds, so these targets can start no stage of either release. The top's sessions read the
+# ECO'd tile's views.
+HANDOFF_ECO_OUT := $(BUILD)/handoff_eco
+HANDOFF_ECO_SOURCE := $(HANDOFF_ECO_OUT)/source
+HANDOFF_ECO_RELEASE := 1.2
+HANDOFF_ECO_TILE_LINKS := 6_final.odb 6_final.def 6_final.spef 6_final.gds views
+HANDOFF_ECO_TOP_LINKS := 6_final.odb 6_final.def 6_final.spef views
+HANDOFF_ECO_ARGS = HANDOFF_OUT=$(HANDOFF_ECO_OUT) HANDOFF_BUILD=$(HANDOFF_ECO_SOURCE) \
+	ldpc_top_TILE_VIEWS=$(HANDOFF_ECO_SOURCE)/ldpc_tile/views \
+	HANDOFF_DATABASE_ldpc_tile=$(ECO_TILE)/6_final.odb HANDOFF_DATABASE_ldpc_top=$(RELEASE_TOP)/6_final.odb \
+	'HANDOFF_MANIFEST_ARGS_ldpc_tile=--release $(HANDOFF_ECO_RELEASE) --goal handoff-eco' \
+	'HANDOFF_MANIFEST_ARGS_ldpc_top=--release $(HANDOFF_ECO_RELEASE) --goal handoff-eco --gds $(ECO_TOP)/6_final.gds \
+	  --tile $(ECO_TILE)/6_final.odb'
+
+.PHONY: handoff-eco handoff-eco-source handoff-check-eco handoff-check-eco-manifest handoff-check-eco-fault \
+	handoff-check-eco-manifest-fault
+handoff-eco: handoff-eco-source
+	$(MAKE) --no-print-directory handoff $(HANDOFF_ECO_ARGS)
+
+handoff-check-eco: handoff-eco handoff-check-eco-manifest
+	$(MAKE) --no-print-directory handoff-check $(HANDOFF_ECO_ARGS)
+
+# The links are made under make -n too, so that a dry run plans the hand-off's own make.
+handoff-eco-source:
+	+$(call eco_need,$(addprefix $(ECO_TILE)/,$(HANDOFF_ECO_TILE_LINKS:views=views/ldpc_tile.lef)) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TILE)/views/ldpc_tile_$(corner).lib $(RELEASE_TOP)/views/ldpc_top_$(corner).lib) \
+	  $(addprefix $(RELEASE_TOP)/,$(HANDOFF_ECO_TOP_LINKS:views=views/ldpc_top.lef)) $(ECO_TOP)/6_final.gds)
+	+@mkdir -p $(HANDOFF_ECO_SOURCE)/ldpc_tile/reports $(HANDOFF_ECO_SOURCE)/ldpc_top/reports
+	+@for file in $(HANDOFF_ECO_TILE_LINKS); do ln -sfn $(abspath $(ECO_TILE))/$$file $(HANDOFF_ECO_SOURCE)/ldpc_tile/$$file; done
+	+@for file in $(HANDOFF_ECO_TOP_LINKS); do ln -sfn $(abspath $(RELEASE_TOP))/$$file $(HANDOFF_ECO_SOURCE)/ldpc_top/$$file; done
+	+@ln -sfn $(abspath $(ECO_TOP))/6_final.gds $(HANDOFF_ECO_SOURCE)/ldpc_top/6_final.gds
+
+# MANIFESTS OF RELEASE 1.2
+# Each manifest must name release 1.2 and list the very layout of its level: the tile's GDS as the ECO
+# wrote it, and the top's as merged again with that tile.
+handoff_eco_layouts = ldpc_tile:$(ECO_TILE)/6_final.gds ldpc_top:$(ECO_TOP)/6_final.gds
+
+# $(1): folder of the manifests
+define handoff_eco_manifest_check
+for entry in $(handoff_eco_layouts); do \
+  level=$${entry%%:*}; layout=$${entry#*:}; manifest=$(1)/$$level/manifest.txt; \
+  listed=$$(awk -v name=$$level.gds '$$1 == name { print $$3 }' $$manifest); \
+  actual=$$(sha256sum < $$layout | cut -d ' ' -f 1); \
+  test -n "$$listed" || { echo "HANDOFF ECO MANIFEST FAIL: $$manifest lists no $$level.gds"; exit 1; }; \
+  test "$$listed" = "$$actual" || \
+    { echo "HANDOFF ECO MANIFEST FAIL: $$manifest lists $$level.gds as $${listed:0:12}, $$layout is $${actual:0:12}"; exit 1; }; \
+  grep -q "^release   $(HANDOFF_ECO_RELEASE)$$" $$manifest || \
+    { echo "HANDOFF ECO MANIFEST FAIL: $$manifest names no release $(HANDOFF_ECO_RELEASE)"; exit 1; }; \
+  echo "HANDOFF ECO MANIFEST PASS $$manifest: $$level.gds is $$layout (sha256 $${actual:0:12})"; \
+done
+endef
+
+handoff-check-eco-manifest: handoff-eco
+	@$(call handoff_eco_manifest_check,$(HANDOFF_ECO_OUT))
+
+# Passes only if the check fails on a tile manifest that lists release 1.1's tile GDS in place of the ECO's.
+HANDOFF_ECO_FAULT := $(HANDOFF_ECO_OUT)/faults/manifest
+
+handoff-check-eco-manifest-fault: handoff-eco
+	$(call eco_need,$(RELEASE_TILE)/6_final.gds)
+	@mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ECO_FAULT)/$(level))
+	@cp $(HANDOFF_ECO_OUT)/ldpc_top/manifest.txt $(HANDOFF_ECO_FAULT)/ldpc_top/
+	@listed=$$(awk '$$1 == "ldpc_tile.gds" { print $$3 }' $(HANDOFF_ECO_OUT)/ldpc_tile/manifest.txt); \
+	release=$$(sha256sum < $(RELEASE_TILE)/6_final.gds | cut -d ' ' -f 1); \
+	test -n "$$listed" && test "$$listed" != "$$release" || { echo "$@: no tile GDS of the ECO to replace"; exit 1; }; \
+	sed "s/$$listed/$$release/" $(HANDOFF_ECO_OUT)/ldpc_tile/manifest.txt > $(HANDOFF_ECO_FAULT)/ldpc_tile/manifest.txt
+	@if ( $(call handoff_eco_manifest_check,$(HANDOFF_ECO_FAULT)) ) > $(HANDOFF_ECO_FAULT)/check.log 2>&1; then \
+	  echo "$@: the check passed a manifest with release 1.1's tile GDS"; exit 1; fi
+	@grep "HANDOFF ECO MANIFEST FAIL: .*/ldpc_tile/manifest.txt lists ldpc_tile.gds" $(HANDOFF_ECO_FAULT)/check.log
+	@echo "$@: the tile GDS of release 1.1 was found"
+
+# Every fault of the hand-off checks, on the views of release 1.2.
+handoff-check-eco-fault: handoff-eco handoff-check-eco-manifest-fault
+	$(MAKE) --no-print-directory handoff-check-fault $(HANDOFF_ECO_ARGS)
