@@ -9,7 +9,26 @@ POWER_SCALE := 1.25
 POWER_LIMIT_PCT := 3.0
 POWER_LAYOUT_LABEL ?= layout of run 032
 POWER_TABLES := doc/power
-POWER_SHIFT_CONFIGS := signoff/ldpc_top-shift.toml signoff/ldpc_top-shift-phase.toml
+
+# CONFIGURATIONS
+# Each run starts in POWER_ROOT where it is set, the project's root otherwise, with its folder given by
+# absolute path. POWER_ARGS goes to every run, for example -j 4.
+POWER_ROOT =
+POWER_ARGS =
+POWER_TILE_CONFIG = signoff/ldpc_tile.toml
+POWER_TILE_SHIFT_CONFIG = signoff/ldpc_tile-shift.toml
+POWER_TOP_CONFIG = signoff/ldpc_top.toml
+POWER_TOP_SHIFT_CONFIG = signoff/ldpc_top-shift.toml
+POWER_PHASE_CONFIG = signoff/ldpc_top-shift-phase.toml
+POWER_SHIFT_CONFIGS = $(POWER_TOP_SHIFT_CONFIG) $(POWER_PHASE_CONFIG)
+POWER_IMAGES = doc/images
+POWER_MAP_LEFS = $(ldpc_top_LEFS)
+
+power_and_ir := power,ir
+
+# $(1): configuration and options, a comma in them given by a variable such as power_and_ir
+power_run = $(if $(POWER_ROOT),cd $(POWER_ROOT) && )$(SIGNOFF) run $(1) $(POWER_ARGS) \
+	--out $(if $(POWER_ROOT),$(abspath $(@D)),$(@D))
 
 power_limit_pct = $(shell python3 -c "import tomllib; print(tomllib.load(open('signoff/$(1).limits.toml', 'rb'))['limits']['ir_drop_pct'])")
 
@@ -34,19 +53,19 @@ power-phases: $(POWER_PHASE_RUNS)
 
 # TILE
 $(POWER_OUT)/ldpc_tile-func/report.json: $(POWER_TILE_INPUTS)
-	$(SIGNOFF) run signoff/ldpc_tile.toml --only power,ir --out $(@D)
+	$(call power_run,$(POWER_TILE_CONFIG) --only $(power_and_ir))
 
-$(POWER_OUT)/ldpc_tile-shift/report.json: signoff/ldpc_tile-shift.toml $(POWER_TILE_INPUTS) | \
+$(POWER_OUT)/ldpc_tile-shift/report.json: $(POWER_TILE_SHIFT_CONFIG) $(POWER_TILE_INPUTS) | \
 		$(POWER_OUT)/ldpc_tile-func/report.json
-	$(SIGNOFF) run signoff/ldpc_tile-shift.toml --only power,ir --out $(@D)
+	$(call power_run,$(POWER_TILE_SHIFT_CONFIG) --only $(power_and_ir))
 
 # TOP
 $(POWER_OUT)/ldpc_top-func/report.json: $(POWER_TOP_INPUTS) | $(POWER_OUT)/ldpc_tile-shift/report.json
-	$(SIGNOFF) run signoff/ldpc_top.toml --only power,ir --out $(@D)
+	$(call power_run,$(POWER_TOP_CONFIG) --only $(power_and_ir))
 
-$(POWER_OUT)/ldpc_top-shift/report.json: signoff/ldpc_top-shift.toml $(POWER_TOP_INPUTS) \
+$(POWER_OUT)/ldpc_top-shift/report.json: $(POWER_TOP_SHIFT_CONFIG) $(POWER_TOP_INPUTS) \
 		$(POWER_OUT)/ldpc_tile-shift/report.json | $(POWER_OUT)/ldpc_top-func/report.json
-	$(SIGNOFF) run signoff/ldpc_top-shift.toml --only power,ir --out $(@D)
+	$(call power_run,$(POWER_TOP_SHIFT_CONFIG) --only $(power_and_ir))
 
 # Power alone for each phase, then power and drop at the phase whose window draws the most.
 $(POWER_OUT)/ldpc_top-shift-phase0/report.json: | $(POWER_OUT)/ldpc_top-shift/report.json
@@ -54,24 +73,24 @@ $(POWER_OUT)/ldpc_top-shift-phase1/report.json: | $(POWER_OUT)/ldpc_top-shift-ph
 $(POWER_OUT)/ldpc_top-shift-phase2/report.json: | $(POWER_OUT)/ldpc_top-shift-phase1/report.json
 $(POWER_OUT)/ldpc_top-shift-phase3/report.json: | $(POWER_OUT)/ldpc_top-shift-phase2/report.json
 
-$(POWER_OUT)/ldpc_top-shift-phase%/report.json: signoff/ldpc_top-shift-phase.toml $(POWER_TOP_INPUTS) \
+$(POWER_OUT)/ldpc_top-shift-phase%/report.json: $(POWER_PHASE_CONFIG) $(POWER_TOP_INPUTS) \
 		$(POWER_OUT)/ldpc_tile-shift/report.json
-	$(SIGNOFF) run signoff/ldpc_top-shift-phase.toml -D phase=$* --only power --out $(@D)
+	$(call power_run,$(POWER_PHASE_CONFIG) -D phase=$* --only power)
 
 $(POWER_OUT)/ldpc_top-shift-worst/report.json: $(POWER_PHASE_RUNS)
 	phase=$$(python3 checks/ir_budget.py worst --tile-shift $(POWER_OUT)/ldpc_tile-shift \
 	  --phase $(foreach phase,$(POWER_PHASES),$(POWER_OUT)/ldpc_top-shift-phase$(phase))); \
 	echo "worst phase $$phase"; \
-	$(SIGNOFF) run signoff/ldpc_top-shift-phase.toml -D phase=$$phase --only power,ir --out $(@D)
+	$(call power_run,$(POWER_PHASE_CONFIG) -D phase=$$phase --only $(power_and_ir))
 
 # DROP MAPS
 # Both rails of each run side by side, on one scale for each level from no drop to the level's limit.
 # The phase window's maps are those of their runs, times four.
-power_map = python3 flow/drop_map.py --run $(POWER_OUT)/$(1) --lef $(ldpc_top_LEFS) --top-pct $(call power_limit_pct,$(2)) \
-	--scale $(3) --out doc/images/ir_$(subst -,_,$(4)).png
+power_map = python3 flow/drop_map.py --run $(POWER_OUT)/$(1) --lef $(POWER_MAP_LEFS) --top-pct $(call power_limit_pct,$(2)) \
+	--scale $(3) --out $(POWER_IMAGES)/ir_$(subst -,_,$(4)).png
 
 power-images: $(POWER_RUNS) flow/drop_map.py
-	@mkdir -p doc/images
+	@mkdir -p $(POWER_IMAGES)
 	$(call power_map,ldpc_tile-func,ldpc_tile,1,ldpc_tile-func)
 	$(call power_map,ldpc_tile-shift,ldpc_tile,1,ldpc_tile-shift)
 	$(call power_map,ldpc_tile-shift,ldpc_tile,4,ldpc_tile-shift-window)
@@ -107,9 +126,42 @@ power-budget-fault: $(POWER_RUNS) checks/ir_budget.py
 	  --shift-configs $(POWER_SHIFT_CONFIGS) --runs-label fault --rst-prefix $(POWER_FAULT)/raised \
 	  > $(POWER_FAULT)/raised.log; then echo "power-budget-fault: a raised drop passed"; exit 1; fi
 	@grep "func, VDD: .* over $(POWER_LIMIT_PCT)%" $(POWER_FAULT)/raised.log
-	@sed -E 's/^macro_mw.ldpc_tile = .*/macro_mw.ldpc_tile = 29.06/' signoff/ldpc_top-shift.toml > $(POWER_FAULT)/stale.toml
+	@sed -E 's/^macro_mw.ldpc_tile = .*/macro_mw.ldpc_tile = 29.06/' $(POWER_TOP_SHIFT_CONFIG) > $(POWER_FAULT)/stale.toml
 	@if python3 checks/ir_budget.py budget $(POWER_BUDGET_ARGS) --shift-configs $(POWER_FAULT)/stale.toml \
 	  --runs-label fault --rst-prefix $(POWER_FAULT)/stale > $(POWER_FAULT)/stale.log; then \
 	  echo "power-budget-fault: a stale tile power passed"; exit 1; fi
 	@grep "stale.toml counts a tile at 29.06 mW" $(POWER_FAULT)/stale.log
 	@echo "power-budget-fault: the raised drop and the stale tile power were found"
+
+# RELEASE 1.2
+# The same runs, maps and sums on the tile after its ECO and on release 1.1's top around it, into
+# build/power_eco. The benches read the amended test inputs from fixed paths under the project's root, so
+# the runs start in the patched copy of the tree, and their inputs are named through its build folder,
+# which no rule builds.
+POWER_ECO_OUT = $(BUILD)/power_eco
+POWER_ECO_BUILD = $(ECO_TREE)/build
+POWER_ECO_LABEL ?= layouts of release 1.2, the tile after its ECO in the top of release 1.1
+POWER_ECO_TILE_INPUTS = signoff/ldpc_tile_eco.toml signoff/ldpc_tile.limits.toml designs/ldpc_tile.json \
+	tb/ldpc_tile_tb.sv $(POWER_ECO_BUILD)/ldpc_tile_eco/6_final.def
+POWER_ECO_TOP_INPUTS = signoff/ldpc_top_eco.toml signoff/ldpc_top.limits.toml flow/top/power_sources.toml \
+	designs/ldpc_top.json tb/ldpc_top_tb.sv $(POWER_ECO_BUILD)/ldpc_top/6_final.def \
+	$(POWER_ECO_BUILD)/ldpc_tile_eco/6_final.def $(POWER_ECO_BUILD)/signoff/ldpc_tile_eco/report.json
+POWER_ECO_ARGS = POWER_OUT=$(POWER_ECO_OUT) POWER_ROOT=$(abspath $(ECO_TREE)) \
+	POWER_TILE_CONFIG=signoff/ldpc_tile_eco.toml POWER_TILE_SHIFT_CONFIG=signoff/ldpc_tile_eco-shift.toml \
+	POWER_TOP_CONFIG=signoff/ldpc_top_eco.toml POWER_TOP_SHIFT_CONFIG=signoff/ldpc_top_eco-shift.toml \
+	POWER_PHASE_CONFIG=signoff/ldpc_top_eco-shift-phase.toml \
+	'POWER_TILE_INPUTS=$(POWER_ECO_TILE_INPUTS)' 'POWER_TOP_INPUTS=$(POWER_ECO_TOP_INPUTS)' \
+	POWER_TABLES=$(POWER_ECO_OUT)/power POWER_IMAGES=$(POWER_ECO_OUT)/images \
+	POWER_MAP_LEFS=$(POWER_ECO_BUILD)/ldpc_tile_eco/views/ldpc_tile.lef 'POWER_LAYOUT_LABEL=$(POWER_ECO_LABEL)'
+
+# POWER_ECO_GOALS=power-runs, for example, makes the runs alone.
+POWER_ECO_GOALS = power-images power-budget
+
+.PHONY: power-eco power-eco-fault
+power-eco: $(ECO_TREE)/.patched
+	$(call eco_need,$(POWER_ECO_TILE_INPUTS) $(POWER_ECO_TOP_INPUTS) $(POWER_ECO_BUILD)/ldpc_top_eco/6_final.gds \
+	  $(POWER_ECO_BUILD)/ldpc_tile_eco/views/ldpc_tile.lef)
+	$(MAKE) --no-print-directory $(POWER_ECO_GOALS) $(POWER_ECO_ARGS)
+
+power-eco-fault: $(ECO_TREE)/.patched
+	$(MAKE) --no-print-directory power-budget-fault $(POWER_ECO_ARGS)
