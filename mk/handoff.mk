@@ -229,15 +229,18 @@ handoff-check-reference: $$(HANDOFF_REFERENCE_CLOCKS) checks/handoff_reference.p
 # Each check must fail on a bad input: the top's slow view with one setup arc 10 ps later, the tile's
 # abstract with one pin shape moved 0.1 um, the tile's layout with one M6 shape gone from under the top,
 # the tile's layout with one M5 shape moved to 1 nm past its south edge, the tile's parasitics without
-# their first net, the tile's netlist with one flop of another size, the tile's functional
-# constraints with another clock period, and the top's functional clock report with the reference
-# register of clk 0.1 ps past the bound at SS.
+# their first net that joins no port, the tile's netlist with one flop of another size, the tile's
+# functional constraints with another clock period, and the top's functional clock report with the
+# reference register of clk 0.1 ps past the bound at SS. The parasitics come port nets first, and an
+# input port's net is driven from the top, whose parasitics the flat session has, so the first net
+# (clk) would leave no driver without them.
 HANDOFF_FAULT_OUT := $(HANDOFF_OUT)/faults
 HANDOFF_FAULT_ARC := s/(pin\("fr_data\[0\]"\) \{.*?timing_type : setup_rising;\s*rise_constraint\(\w+\) \{\s*values\()(.*?)(\);)/
 HANDOFF_FAULT_ARC += my ($$head, $$table, $$tail) = ($$1, $$2, $$3); $$table =~ s{-?\d+(?:\.\d+)?}{$$& + 10}ge;
 HANDOFF_FAULT_ARC += "$$head$$table$$tail"/se
 HANDOFF_FAULT_PIN := s/(PIN in_data\[0\]\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)/
 HANDOFF_FAULT_PIN += sprintf("%s%s %.3f %s %.3f", $$1, $$2, $$3 + 0.1, $$4, $$5 + 0.1)/se
+HANDOFF_FAULT_NET := s{(^\*D_NET .*?^\*END\n)}{ my $$net = $$1; ($$cut || $$net =~ /^\*P /m) ? $$net : do { $$cut = 1; "" } }gmse
 
 .PHONY: handoff-check-fault handoff-check-liberty-fault handoff-check-lef-fault handoff-check-gds-fault \
 	handoff-check-outline-fault handoff-check-spef-fault handoff-check-netlist-fault handoff-check-sdc-fault \
@@ -298,7 +301,7 @@ handoff-check-outline-fault: $(HANDOFF_TILE_GDS) $(HANDOFF_BUILD)/ldpc_tile/6_fi
 
 handoff-check-spef-fault: $(HANDOFF_OUT)/ldpc_tile/ldpc_tile.spef
 	@mkdir -p $(HANDOFF_FAULT_OUT)
-	@perl -0777 -pe 's/^\*D_NET .*?^\*END\n//ms' $< > $(HANDOFF_FAULT_OUT)/ldpc_tile.spef
+	@perl -0777 -pe '$(HANDOFF_FAULT_NET)' $< > $(HANDOFF_FAULT_OUT)/ldpc_tile.spef
 	@! cmp -s $< $(HANDOFF_FAULT_OUT)/ldpc_tile.spef || { echo "handoff-check-spef-fault: no net to remove"; exit 1; }
 	@if $(MAKE) --no-print-directory $(HANDOFF_FAULT_OUT)/flat_SS.txt HANDOFF_CHECK_OUT=$(HANDOFF_FAULT_OUT) \
 	  HANDOFF_ARC_TILE_SPEF=$(HANDOFF_FAULT_OUT)/ldpc_tile.spef > $(HANDOFF_FAULT_OUT)/spef.log 2>&1; then \
