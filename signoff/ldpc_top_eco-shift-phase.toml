@@ -11,4 +11,4 @@ mode = "shift"
 workload = "test=shift +shift_phase=$phase"
 from_ns = "phase_from_ns"
 to_ns = "phase_to_ns"
-macro_mw.ldpc_tile = 10.128
+macro_mw.ldpc_tile = 10.134

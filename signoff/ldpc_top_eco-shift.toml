@@ -8,4 +8,4 @@ mode = "shift"
 workload = "test=shift"
 from_ns = "shift_from_ns"
 to_ns = "shift_to_ns"
-macro_mw.ldpc_tile = 10.128
+macro_mw.ldpc_tile = 10.134
