@@ -10,6 +10,13 @@ these notes in *SC-LDPC encoder specification*.
 Figures marked *planned* are estimates. The measured ones come from the routed layouts of release
 1.1 (run 046c, commit c7d3b6d), which signed off at both levels, unless a run is named beside them.
 
+Release 1.2 changes the tile's wiring alone, by a metal-only ECO for an amended entry of the code table
+(run 048). Its hand-off comes from ``make handoff-eco`` into ``build/handoff_eco/``, with manifests
+that name release 1.2: the tile's GDS, netlists, SPEF and Liberty views are new, and so is the top's
+GDS, which holds the new tile. The top's LEF, timing views, constraints, netlists and parasitics are
+byte for byte those of release 1.1, and the tile's LEF covers the same areas with the same pins. Every
+figure below holds for release 1.2 within 0.5 ps, and the release notes list the differences.
+
 
 Hand-off views
 ==============

@@ -2,56 +2,130 @@
 Releases
 ========
 
-Release 1.2 (in progress)
-=========================
+Release 1.2
+===========
 
 Release 1.2 amends one circulant of the code table: information column 13, circulant 1 (its own
-block, row 0) shifts by 13 instead of 45, so that ``INFO_SHIFT[13]`` reads 47, 13, 42, 34. Column 13
-is group 2 of lane 1, and no other group of rotator 1 of lane 1 uses 13 or 45, so only the AND terms
-of that rotator change. It is carried into release 1.1's routed tile by a metal-only ECO, and the
-top's database is not touched. It is not signed off yet.
+block, row 0) shifts by 13 instead of 45, so that ``INFO_SHIFT[13]`` reads 47, 13, 42, 34. It is
+carried into release 1.1's routed tile by a metal-only ECO, and the top's database is release 1.1's.
+Run 048 signed it off on a clean clone: ``make signoff`` at commit 70e353b (release 1.1's levels,
+then the ECO'd tile and the top around it, and every own script on both), then at commit b17ab58,
+which adds the release 1.2 hand-off and power targets and the patch's scope check, the amendment
+checks, ``make handoff-eco handoff-check-eco``, ``signoff run --release`` on both ECO configurations
+and ``make power-eco``. The commits after b17ab58 change only documents, run records and the
+sign-off record that run 048 wrote.
 
-How the ECO is made
--------------------
+The amendment
+-------------
 
-- ``eco/amendment.patch`` changes the generator's table (an entry in its list of amended shifts), the
-  package and the tile's parity vectors. ``make eco-tree`` applies it to a copy of the tree in
-  ``build/eco/tree``, from which every check on the amended table runs, since the benches read their
-  vectors from fixed paths. The copy has no locked folder beside it, so a sign-off run there reads
-  the lock check as N/A, while the release tree's own sign-off runs it on the same benches.
-- ``make ldpc_tile_eco`` runs the stages of ``flow/tile_eco/`` on release 1.1's final tile database.
-  The rewiring reads both packages and the netlist, finds the 64 AND terms by query from the register
-  names, and moves their column pins (112 nets). The branch that served each moved pin is cut back
-  below M5, and the pin is joined to its new net's M2 to M4 wiring in a scratch session in which every
-  other wire is a fixed special shape. The final database, parasitics, netlist, GDS and views come from
-  release 1.1's own scripts.
-- Release 1.1's RTL, benches, scripts and flow are unchanged, and ``make signoff`` rebuilds release
-  1.1 as before.
+Column 13 is group 2 of lane 1, and rotator 1 of lane 1 uses shifts 8, 46, 45, 12 and 28 in groups 0
+to 4. Neither 13 nor 45 is used by another group of that rotator, so the stager's shift-sharing
+tables, the tree masks and the top stay as they are, and only the group-2 term of each of the rotator's
+64 output bits changes: bit i takes column bit (i + 13) mod 64 instead of (i + 45) mod 64. A block
+with only bit 0 of column 13 set now gives row 0 of its own block bit 51 instead of bit 19. The ID
+register reads the same value as in release 1.1.
 
-Status
-------
+How the ECO was made
+--------------------
 
-================================================  ==========================================
-item                                              result (run 047b)
-================================================  ==========================================
-cells added, removed, resized or moved            0
-nets whose wiring differs from release 1.1        112, exactly the nets whose pins change
-shapes on M5, M6, V4, V5 and above                none differ
-amendment check, model and ECO'd netlist          pass, 64 of 64 bits of column 13
-amended bench on the ECO'd netlist                pass, all nine runs
-amended bench on release 1.1's netlist            fails, as it must
-tile setup at SS / hold at FF                     +22.6 ps / +8.7 ps (release 1.1: +22.9 / +8.6)
-router's check of the whole tile                  143 markers (0 in release 1.1)
-tile's sign-off from the patched copy (047d)      24 checks pass, frozen and goals among them;
-                                                  routing, rule check and LVS fail on the
-                                                  joins' shorts and spacing
-top's sign-off on the ECO'd tile                  not run
-================================================  ==========================================
+- ``eco/amendment.patch``, written by ``eco/make_patch.sh``, changes the generator's table (a list of
+  amended entries applied after the seeded search), the package and the tile's parity vectors.
+  ``make eco-tree`` applies it to a copy of the tree in ``build/eco/tree``, failing on any offset or
+  fuzz. The benches read their vectors from fixed paths, so every check on the amended table, both
+  ECO sign-off runs and the own scripts on the ECO run from that copy, with the ECO'd tile's netlist,
+  DEF and parasitics given by path. The copy has no locked folder beside it, so its sign-off runs read
+  the lock check as N/A. The release tree's own sign-off locks the same benches, and ``make
+  eco-patch-scope`` holds the patch to the generator, the package and the tile's vectors.
+- ``make ldpc_tile_eco`` runs the stages of ``flow/tile_eco/`` on release 1.1's final tile database
+  (run 047). The rewiring reads both packages, finds the 64 AND terms by query from the register
+  names, and moves each term's column pin to the net of its new bit with the same inversions that
+  lies nearest (112 nets). The branch that served each moved pin is cut back below M5. In a scratch
+  session in which every other wire is a fixed special shape, each pin is joined on M2 to M4 to a
+  port above a free place of its new net's wiring, where a via goes down onto it. Where a route leaves
+  markers, the next may move the signal nets nearby that have no wire above M4 and no clock, move a
+  join's port, or route a net that lost a pin again below M5. The final database, parasitics,
+  netlist, GDS and views come from release 1.1's own scripts.
+- Release 1.1's RTL, benches, scripts and flow are unchanged, and ``make signoff`` rebuilds and signs
+  off release 1.1 as before, then the ECO at both levels.
 
-The markers are dead ends of M5 and M6 pieces kept by the freeze above a cut-back branch (48),
-end-of-line spacing beside the joins (51), shorts at the two pins whose only way out was their old
-net's branch (10) and loose patches (5). Run 047 records the three ways tried and why two were not
-taken.
+.. image:: images/ldpc_tile_eco_nets.png
+   :alt: The tile with the ECO's wiring: added wiring of the changed nets in red and of the moved
+         neighbours in blue, removed wiring in yellow and the moved pins in white, along the west side
+         of the tile where the rotators of lane 1 sit
+
+Frozen figures
+--------------
+
+============================================  =====================================================
+item                                          result (run 048)
+============================================  =====================================================
+cells added, removed, resized or moved        0
+nets rerouted                                 146: the 112 whose pins change and 34 signal nets
+                                              beside them with no wire above M4 and no clock
+layers changed                                M1 to M4 and V1 to V3; every shape from M5 and V4 up
+                                              is release 1.1's
+clock nets changed                            none
+ports, pins, pin order, outline, base layers  unchanged (sign-off's frozen check)
+top                                           release 1.1's DEF, netlist and clock tree; its GDS is
+                                              merged again with the ECO'd tile
+============================================  =====================================================
+
+Before and after
+----------------
+
+============================================  ======================  ======================
+figure                                        release 1.1 (046c)      release 1.2 (048)
+============================================  ======================  ======================
+tile setup at SS / hold at FF                 +22.9 / +8.6 ps         +22.7 / +8.6 ps
+top setup at SS / hold at FF                  +15.5 / +6.9 ps         +15.5 / +6.9 ps
+flat, top's register: setup SS / hold FF      +15.3 / +4.9 ps         +15.3 / +4.9 ps
+flat, both levels: setup SS / hold FF         +8.0 / +4.9 ps          +7.5 / +4.9 ps
+tile skew, sign-off / own SS, TT, FF          13.0 / 31.3, 24.0,      13.0 / 31.4, 24.0,
+                                              21.3 ps                 21.3 ps
+skew across the hierarchy, SS / FF            81.2 / 53.5 ps          81.3 / 53.5 ps
+tile power, functional                        29.00 mW                29.03 mW
+top power, functional                         277.11 mW               277.39 mW
+static drop at 1 x: tile / top, functional    0.448% / 1.251%         0.448% / 1.251%
+wire of the changed nets                      7,587 um                8,209 um
+tile wire                                     214,792 um              215,427 um
+largest Liberty arc change                                            +0.30 ps (TT), +0.16 ps
+                                                                      (SS), +0.26 ps (FF)
+largest pin load change                                               +0.014 fF (``in_start``)
+============================================  ======================  ======================
+
+For a chip integrator
+---------------------
+
+- The tile's GDS, netlists, SPEF and Liberty views are new, and so is the top's GDS, which holds the
+  new tile. ``make handoff-eco`` writes them with a manifest that names release 1.2 into
+  ``build/handoff_eco/``.
+- The tile's LEF covers the same areas on every layer with the same 728 pins, and the top's LEF,
+  pins, outline, supply pins and timing views are unchanged, as are the scan chains' order and the
+  port budgets. Timing views of the tile move by 0.30 ps at most.
+- The encoder's output differs from release 1.1's for any block in which column 13 carries a one.
+
+Rebuilding release 1.1
+----------------------
+
+Release 1.1's RTL, scripts and package stay in the tree, so ``make signoff`` at the release 1.2 commit
+rebuilds and signs off release 1.1's levels in ``build/ldpc_tile`` and ``build/ldpc_top`` first, and
+``make handoff handoff-check`` and ``make power`` give release 1.1's hand-off and power as before.
+Release 1.1 itself is commit acb4477.
+
+Runs
+----
+
+=======================================  ===========================================================
+run                                      what it ran
+=======================================  ===========================================================
+047a to 047f                             the tile's ECO, five ways; 047f is the one released
+048                                      ``make -k -j2 signoff SIGNOFF_ARGS=--record`` at commit
+                                         70e353b on a clean clone, then ``make signoff-eco-record``
+                                         and ``make flat-timing-both-levels``; at commit b17ab58 the
+                                         amendment checks, ``make handoff-eco handoff-check-eco``,
+                                         ``signoff run --release`` on both ECO configurations and
+                                         ``make power-eco``
+=======================================  ===========================================================
 
 Release 1.1
 ===========

@@ -371,3 +371,47 @@ takes its test enable from ``scan_en``).
      - a tile's scan outputs reach the next tile's scan inputs (as above) and the eight retiming
        flops, which drive the ``scan_out`` pins alone. The interface defines ``scan_out`` only while
        shifting.
+
+Release 1.2
+===========
+
+Release 1.2 amends ``INFO_SHIFT[13][1]`` from 45 to 13 by a patch that make applies to a copy of the
+tree, and a metal-only ECO of the tile. The benches are not edited. Run from the patched copy, they
+read the amended vectors, so every check below that runs a bench or the model starts there, and the
+ECO'd tile's netlist, DEF and parasitics are given by path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - target
+     - what it checks
+     - seen failing on
+   * - ``eco-amendment-check``
+     - The amendment, typed into the check: the patched package differs from release 1.1's in
+       ``INFO_SHIFT[13][1]`` alone, 45 to 13, and each bit of column 13 sent alone through the model
+       and the ECO'd netlist gives the parity that shift gives (bit 0 sets bit 51 of its own row 0).
+     - 13 in circulant 0, 51 in circulant 1, bit 20 of the column cut at the tile's input
+   * - ``eco-bench-eco-netlist``
+     - Every run of the tile's bench on the ECO'd netlist with the amended vectors.
+     - ``eco-bench-release-netlist-fails``: the amended bench fails on release 1.1's netlist
+   * - ``eco-model-check``
+     - The generator's check and every chain of the amended vectors against the amended
+       parity-check matrix.
+     - release 1.1's parity put back into one block
+   * - ``eco-patch-scope``
+     - The patch touches the generator, the package and the tile's vectors alone.
+     - a patch that also edits the tile's bench
+   * - ``eco-lef-compare``, ``eco-liberty-compare``
+     - The ECO'd tile's abstract covers release 1.1's areas, or differs only away from the top's
+       shapes, and its timing views move by less than 1 ps an arc and 0.04 fF a pin.
+     - a moved pin, a raised arc and load
+   * - ``own-checks-eco``
+     - Tile skew, flat timing in both readings, scan shift, four-state reset, exception premises and
+       the gate checks on the ECO'd tile, from the patched copy.
+     - the fault targets of each check on release 1.1
+
+Run 048 passed every one of them, and ``signoff run`` passed on both ECO configurations, their bench,
+coverage, mutant and equivalence checks included, with equivalence proved against the resynthesised
+patched RTL.
+

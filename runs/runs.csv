@@ -86,3 +86,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 047,2026-12-26,ba23114,ldpc_tile,signoff,22.8,,8.6,,143,4414.2,,,"047d: the tile sign-off on 047b from the patched copy: 24 checks pass (frozen, goals, equiv, bench, slack among them); routing, drc and lvs fail on the joins (6 shorts), record has no row"
 047,2026-12-26,1b05fe2,ldpc_tile,signoff,22.5,,8.7,,0,4414.2,,,"047e: ports on free places, neighbours set free, changed nets routed again below M5: 0 markers on the kit's rules, 158 nets rerouted; sign-off fails electrical (net1691 routed again at twice its wire, 8 pins at 349 ps against 320 ps of slew at SS) and record"
 047,2026-12-26,7a6cfc2,ldpc_tile,signoff,22.5,,8.7,,0,4414.2,,,"047f: joins moved at markers instead: 0 markers on the kit's rules, 146 nets rerouted (112 and 34 neighbours), no M5+ or clock change; sign-off passes 27 checks, record has no row yet"
+048,2026-12-26,70e353b,ldpc_tile,signoff,22.9,,8.6,,0,4414.2,0.612,28572,"048, release 1.1's tile again in make signoff of release 1.2: SIGNOFF PASS (27 checks)"
+048,2026-12-26,70e353b,ldpc_top,signoff,15.5,,6.9,,0,7549.0,0.703,47328,"048, release 1.1's top again: SIGNOFF PASS (29 checks)"
+048,2026-12-26,70e353b,ldpc_tile_eco,signoff,22.7,,8.6,,0,4414.2,0.612,28572,"048, release 1.2 tile ECO: SIGNOFF PASS (27 checks); 146 nets rerouted, no cell changed; power 29.03 mW"
+048,2026-12-26,70e353b,ldpc_top_eco,signoff,15.5,,6.9,,0,7549.0,0.703,47328,"048, release 1.2 top on the ECO'd tile: SIGNOFF PASS (29 checks), every own script on both levels; power 277.39 mW"

@@ -11,22 +11,24 @@ and registers are in [doc/interface.rst](doc/interface.rst), and the integration
 
 ## Targets and results
 
-Release 1.1. Every figure below comes from run 046c: `make signoff` on a clean clone at commit
-c7d3b6d, which rebuilt both levels from RTL to GDS, ECO stage included, and ran the whole sign-off
-command on each level and every one of the project's own scripts, then `make handoff handoff-check`,
-`make flat-timing-both-levels`, `make power` and `signoff run --release` on each level.
-[doc/release.rst](doc/release.rst) gives what changed against release 1.0 and how 1.0 is rebuilt.
+Release 1.2. Every figure below comes from run 048 on a clean clone: `make signoff` at commit 70e353b,
+which signed off release 1.1's tile and top, made the tile's metal-only ECO for the amended code
+table, signed off the ECO'd tile and the top around it, and ran every one of the project's own scripts
+on both; then, at commit b17ab58, the amendment checks, `make handoff-eco handoff-check-eco`, `signoff
+run --release` on both ECO configurations and `make power-eco`. Release 1.1's stages were taken from
+run 046c's build by their content hashes and not rebuilt. [doc/release.rst](doc/release.rst) gives
+what changed against release 1.1 and how 1.1 and 1.0 are rebuilt.
 
 | target | specification | tile | top | source |
 |---|---|---|---|---|
-| clock, SS 0.63 V 100 C | 677.9 ps (1.475 GHz) | setup +22.9 ps, every mode | setup +15.5 ps, every mode | sign-off |
+| clock, SS 0.63 V 100 C | 677.9 ps (1.475 GHz) | setup +22.7 ps, every mode (+22.9 in release 1.1) | setup +15.5 ps, every mode | sign-off |
 | hold, FF | >= 0 | +8.6 ps | +6.9 ps | sign-off |
 | throughput | 472 Gb/s a tile, 3,776 Gb/s | 566.46 Gb/s | 4,531.6 Gb/s | bench workload runs |
 | parity latency | <= 7 cycles at the tile | 5 cycles | 9 cycles pin to pin | bench |
 | loop closing | <= 5 cycles | 2 cycles | | specification, bench back_to_back |
-| skew within a tile | 60 ps | 13.0 ps (sign-off), 31.3 ps SS, 24.0 ps TT, 21.3 ps FF over every register clock pin (own script) | | sign-off, `make ldpc_tile-skew` |
-| skew across the hierarchy | 120 ps | | 81.2 ps SS, 53.5 ps FF over every register of both levels | `make flat-timing` |
-| flat timing across the hierarchy | setup and hold met | | against the top's register: setup +15.3 ps at SS, hold +4.9 ps at FF; against both levels' registers: setup +8.0 ps at SS, hold +4.9 ps at FF; shift met | `make flat-timing`, `make flat-timing-both-levels` |
+| skew within a tile | 60 ps | 13.0 ps (sign-off), 31.4 ps SS, 24.0 ps TT, 21.3 ps FF over every register clock pin (own script) | | sign-off, `make eco-skew` |
+| skew across the hierarchy | 120 ps | | 81.3 ps SS, 53.5 ps FF over every register of both levels | `make eco-flat-timing` |
+| flat timing across the hierarchy | setup and hold met | | against the top's register: setup +15.3 ps at SS, hold +4.9 ps at FF; against both levels' registers: setup +7.5 ps at SS, hold +4.9 ps at FF; shift met | `make eco-flat-timing`, `make eco-flat-timing-both-levels` |
 | `clk` latency at the top's registers | (aim of release 1.1: at most 425 ps at SS) | insertion 194.1 ps mean at SS | 406.8 ps mean at SS, 259.0 ps at FF (637.9 and 357.1 ps in release 1.0) | flow's extracted final layout, hierarchy report |
 | SLVT share | <= 28% | 0% | 0% | `checks/vt_share.py` |
 | utilization | 62% routed | 61.2% | | sign-off |
@@ -35,30 +37,29 @@ command on each level and every one of the project's own scripts, then `make han
 | scan chains | 8 a level, within 5% | 8 of 522 to 523 flops | 8 of 1,525 to 1,526 flops | floorplan check, chain order |
 | static drop, functional | 3% a rail at 1.25 x power, both levels summed (0.8% tile, 1.6% top at 1 x) | 0.448% at 29.0 mW | 1.251% at 277.1 mW; 2.123% summed at 1.25 x | sign-off, `make power`, [doc/power.rst](doc/power.rst) |
 | static drop, shift | as above | 0.123% at 10.1 mW | 0.424% at 101.7 mW; 0.683% summed at 1.25 x; phase 0's window 2.734% summed at 1.25 x (upper bound) | `signoff/LEVEL-shift.toml`, `make power` |
-| router markers | 0 | 0 | 0 | flow, sign-off routing |
+| router markers | 0 | 0 on the kit's rules (163 dead ends of frozen M5 and M6 pieces, which are no rule) | 0 | flow, sign-off routing |
 | cells | 36,000 a tile, 29,000 top, 317,000 in all | 25,058 synthesized, 28,572 placed | 25,380 synthesized, 47,328 placed, 8,548 of them hold delay cells | sign-off, final DEF |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | `signoff run` |
+| ECO (release 1.2) | metal-only, M5 and up frozen | 0 cells added, removed, resized or moved; 146 nets rerouted (aim: the 112 whose pins change); no clock net or shape on M5 and above changed; Liberty arcs within 0.30 ps of release 1.1 | layout, netlist and clock tree of release 1.1 | sign-off frozen and goals, `make eco-liberty-compare` |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS (release 1.1 and ECO) | SIGNOFF PASS (release 1.1 and ECO) | `signoff run` |
 
 ![Top layout, routed (run 044i, whose layout release 1.1 keeps but for 36 nets routed again): eight tiles in four rows of two, pipeline strips west, middle and east, register slave and test control in the south strip, clk entering the west edge](doc/images/ldpc_top_routed.png)
 
 ## Status
 
-**Release 1.2 is in progress and not signed off.** It amends one circulant of the code table
+**Release 1.2 is signed off at both levels** (run 048). It amends one circulant of the code table
 (information column 13, circulant 1 shifts by 13 instead of 45) by a metal-only ECO of release 1.1's
-tile (`make ldpc_tile_eco`, run 047). The patch in `eco/`, applied to a copy of the tree by `make
-eco-tree`, and its checks pass: the amendment check on the model and on the ECO'd tile's netlist for
-every bit of column 13, the amended bench on that netlist, the amended bench's failure on release
-1.1's netlist, and the model's check of the amended vectors. The ECO moves 64 pins between 112 nets,
-keeps every cell, place and M5-and-above shape of release 1.1, and holds setup at +22.6 ps (SS) and
-hold at +8.7 ps (FF). Its layout is open: the router's check of the whole tile finds 143 markers (run
-047b), and the tile's sign-off from the patched copy passes 24 checks, frozen layers and goals among
-them, but fails routing, rule check and LVS on six shorts and the spacing beside the joins (run 047d).
-The ECO's own scripts, the top's sign-off on the ECO'd tile and its hand-off and power runs have not
-been run. The figures below are release 1.1's, which stays
-the signed-off release, and `make signoff` still rebuilds and signs off release 1.1 alone.
+tile, `make ldpc_tile_eco` (run 047); the top's database is release 1.1's. The amendment is a patch in
+`eco/` that make applies to a copy of the tree, from which every check on the amended table runs. The
+ECO moves 64 pins of the rotator's AND-OR cells to their new column bits, cuts back the wiring that
+served them below M5 and joins each pin to its new net on M2 to M4, with every clock net and every wire
+on M5 and above held. SIGNOFF PASS came at the tile (27 checks) and the top (29) on the ECO, with
+release 1.1's tile and top passing again in the same run, and every own script passed on both. The
+amendment check finds the amended parity for every bit of column 13 on the ECO'd netlist, and the
+amended bench fails on release 1.1's netlist, as it must. The ECO's plan had a design review of its own
+(E1 to E4 and R1 to R7 in [doc/design_review.rst](doc/design_review.rst)).
 
-**Both levels are signed off** in func, shift and capture at SS, TT and FF, and every own script
-passes (run 046c). `signoff/pending` lists nothing open. Release 1.1 shortens the core clock's path at
+Release 1.1 was signed off at both levels in func, shift and capture at SS, TT and FF, with every
+own script passing (run 046c). `signoff/pending` lists nothing open. Release 1.1 shortens the core clock's path at
 both levels: `clk` enters the west edge at the tiles' mean clock-pin height instead of the middle of
 the south edge, both levels build their trees from LVT buffers, each row of tiles takes `clk` from
 one buffer in the middle channel, and the top's hold repair runs at global route alone and pads only
@@ -80,6 +81,16 @@ handoff-check`, [doc/integration.rst](doc/integration.rst)); and `signoff run --
 levels.
 
 Missed aims and known weaknesses, none of which a check fails on:
+
+- The ECO reroutes 146 nets against the aim of the 112 whose pins change. With every other net held,
+  two moved pins were walled in and 15 joins left end-of-line markers that only moving a neighbour
+  cures. The route set free 34 signal nets beside them that have no wire above M4 and no clock (run
+  047, five attempts). The sign-off goal holds the 146 with that reason.
+- The ECO leaves 163 dead ends, the router's note on wiring that ends at no pin: pieces of M5 and M6
+  wiring, and their landings, whose branch below was cut back. M5 and M6 are frozen, so they stay.
+- The ECO's sign-off runs from the patched copy, which has no locked folder beside it, so their lock
+  check reads N/A. The release tree's own sign-off locks the same benches, and a check holds the
+  patch to the generator, the package and the tile's vectors (`make eco-patch-scope`).
 
 - The top carries 8,548 hold delay cells against the aim of 8,000 at most. Each framer bit holds
   against a reference register at the tree's mean with an input delay of 0, and needs about 40 ps at
