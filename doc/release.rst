@@ -12,8 +12,9 @@ Run 048 signed it off on a clean clone: ``make signoff`` at commit 70e353b (rele
 then the ECO'd tile and the top around it, and every own script on both), then at commit b17ab58,
 which adds the release 1.2 hand-off and power targets and the patch's scope check, the amendment
 checks, ``make handoff-eco handoff-check-eco``, ``signoff run --release`` on both ECO configurations
-and ``make power-eco``. The commits after b17ab58 change only documents, run records and the
-sign-off record that run 048 wrote.
+and ``make power-eco`` (POWER BUDGET PASS, worst 2.731% of 3%). The commits after b17ab58 change only
+documents, run records, the power tables and the sign-off record that run 048 wrote, and the folder
+that ``make power-eco`` writes its tables into.
 
 The amendment
 -------------
@@ -86,6 +87,7 @@ skew across the hierarchy, SS / FF            81.2 / 53.5 ps          81.3 / 53.
 tile power, functional                        29.00 mW                29.03 mW
 top power, functional                         277.11 mW               277.39 mW
 static drop at 1 x: tile / top, functional    0.448% / 1.251%         0.448% / 1.251%
+drop summed at 1.25 x: functional / phase 0   2.123% / 2.734%         2.124% / 2.731%
 wire of the changed nets                      7,587 um                8,209 um
 tile wire                                     214,792 um              215,427 um
 largest Liberty arc change                                            +0.30 ps (TT), +0.16 ps

@@ -135,7 +135,7 @@ power-budget-fault: $(POWER_RUNS) checks/ir_budget.py
 
 # RELEASE 1.2
 # The same runs, maps and sums on the tile after its ECO and on release 1.1's top around it, into
-# build/power_eco. The benches read the amended test inputs from fixed paths under the project's root, so
+# build/power_eco, with the tables in doc/power_eco_*.inc. The benches read the amended test inputs from fixed paths under the project's root, so
 # the runs start in the patched copy of the tree, and their inputs are named through its build folder,
 # which no rule builds.
 POWER_ECO_OUT = $(BUILD)/power_eco
@@ -151,7 +151,7 @@ POWER_ECO_ARGS = POWER_OUT=$(POWER_ECO_OUT) POWER_ROOT=$(abspath $(ECO_TREE)) \
 	POWER_TOP_CONFIG=signoff/ldpc_top_eco.toml POWER_TOP_SHIFT_CONFIG=signoff/ldpc_top_eco-shift.toml \
 	POWER_PHASE_CONFIG=signoff/ldpc_top_eco-shift-phase.toml \
 	'POWER_TILE_INPUTS=$(POWER_ECO_TILE_INPUTS)' 'POWER_TOP_INPUTS=$(POWER_ECO_TOP_INPUTS)' \
-	POWER_TABLES=$(POWER_ECO_OUT)/power POWER_IMAGES=$(POWER_ECO_OUT)/images \
+	POWER_TABLES=doc/power_eco POWER_IMAGES=$(POWER_ECO_OUT)/images \
 	POWER_MAP_LEFS=$(POWER_ECO_BUILD)/ldpc_tile_eco/views/ldpc_tile.lef 'POWER_LAYOUT_LABEL=$(POWER_ECO_LABEL)'
 
 # POWER_ECO_GOALS=power-runs, for example, makes the runs alone.

@@ -35,6 +35,9 @@ Results
    ECO LEF PASS            (728 pins, 8661 shapes, the same areas on every layer)
    ECO LIBERTY PASS        (largest arc change +0.159 ps SS, +0.300 ps TT, +0.260 ps FF; load +0.014 fF)
    AMENDMENT CHECK PASS: package, model and netlist build/ldpc_tile_eco/6_final.v
+   SIGNOFF PASS ldpc_tile_eco: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults   (--release)
+   SIGNOFF PASS ldpc_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults                    (--release)
+   POWER BUDGET PASS: worst 2.731% of 3.0% at 1.25 times the power                                          (make power-eco)
 
 The ECO rebuilt in the clone gave the same layout as run 047f: 146 rerouted nets and no cell, clock
 net or shape on M5 and above changed. Every own script passed on release 1.1 and on the ECO: tile skew
@@ -43,8 +46,11 @@ register +15.3 ps of setup at SS and +4.9 ps of hold at FF; against both levels'
 +4.9 ps, against +8.0 and +4.9 in release 1.1), the scan shift through every chain at both levels, the
 four-state reset, the exception premises, the gate checks, the patch's checks and each fault target.
 
+Every hand-off check passed on release 1.2's views, and each hand-off fault target failed as it must.
 The top's hand-off files other than the GDS are byte for byte those of release 1.1 (run 046c), and
-the tile's LEF holds the same statements in another order of pins.
+the tile's LEF holds the same statements in another order of pins. The power and drop runs moved by
+less than 0.3%: the tile draws 29.03 mW (29.00), the top 277.39 mW (277.11), and the worst summed
+drop, in the window after shift phase 0's edge, is 2.731% (2.734%).
 
 Notes
 -----

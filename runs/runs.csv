@@ -90,3 +90,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 048,2026-12-26,70e353b,ldpc_top,signoff,15.5,,6.9,,0,7549.0,0.703,47328,"048, release 1.1's top again: SIGNOFF PASS (29 checks)"
 048,2026-12-26,70e353b,ldpc_tile_eco,signoff,22.7,,8.6,,0,4414.2,0.612,28572,"048, release 1.2 tile ECO: SIGNOFF PASS (27 checks); 146 nets rerouted, no cell changed; power 29.03 mW"
 048,2026-12-26,70e353b,ldpc_top_eco,signoff,15.5,,6.9,,0,7549.0,0.703,47328,"048, release 1.2 top on the ECO'd tile: SIGNOFF PASS (29 checks), every own script on both levels; power 277.39 mW"
+048,2026-12-26,b17ab58,ldpc_top_eco,power,,,,,,,,,"048: make power-eco on release 1.2's layouts: POWER BUDGET PASS, worst 2.731% of 3% (phase 0's window, upper bound); func summed 2.124%; tile 29.03 mW, top 277.39 mW"

@@ -35,8 +35,8 @@ what changed against release 1.1 and how 1.1 and 1.0 are rebuilt.
 | outline (routed) | tile 7,713 um2, top 99,129 um2 (locked) | 62.1 x 124.2 um, 7,712.8 um2 | 176.256 x 562.41 um, 99,128 um2; no shape past it at either level | sign-off goals, `make handoff-check` |
 | channels between tiles | <= 12 um | | 11.82 um between columns, 11.736 um between rows | floorplan |
 | scan chains | 8 a level, within 5% | 8 of 522 to 523 flops | 8 of 1,525 to 1,526 flops | floorplan check, chain order |
-| static drop, functional | 3% a rail at 1.25 x power, both levels summed (0.8% tile, 1.6% top at 1 x) | 0.448% at 29.0 mW | 1.251% at 277.1 mW; 2.123% summed at 1.25 x | sign-off, `make power`, [doc/power.rst](doc/power.rst) |
-| static drop, shift | as above | 0.123% at 10.1 mW | 0.424% at 101.7 mW; 0.683% summed at 1.25 x; phase 0's window 2.734% summed at 1.25 x (upper bound) | `signoff/LEVEL-shift.toml`, `make power` |
+| static drop, functional | 3% a rail at 1.25 x power, both levels summed (0.8% tile, 1.6% top at 1 x) | 0.448% at 29.03 mW | 1.251% at 277.39 mW; 2.124% summed at 1.25 x | sign-off, `make power-eco`, [doc/power.rst](doc/power.rst) |
+| static drop, shift | as above | 0.123% at 10.13 mW | 0.423%; 0.683% summed at 1.25 x; phase 0's window 2.731% summed at 1.25 x (upper bound) | `signoff/LEVEL-shift.toml`, `make power-eco` |
 | router markers | 0 | 0 on the kit's rules (163 dead ends of frozen M5 and M6 pieces, which are no rule) | 0 | flow, sign-off routing |
 | cells | 36,000 a tile, 29,000 top, 317,000 in all | 25,058 synthesized, 28,572 placed | 25,380 synthesized, 47,328 placed, 8,548 of them hold delay cells | sign-off, final DEF |
 | ECO (release 1.2) | metal-only, M5 and up frozen | 0 cells added, removed, resized or moved; 146 nets rerouted (aim: the 112 whose pins change); no clock net or shape on M5 and above changed; Liberty arcs within 0.30 ps of release 1.1 | layout, netlist and clock tree of release 1.1 | sign-off frozen and goals, `make eco-liberty-compare` |
@@ -55,7 +55,8 @@ served them below M5 and joins each pin to its new net on M2 to M4, with every c
 on M5 and above held. SIGNOFF PASS came at the tile (27 checks) and the top (29) on the ECO, with
 release 1.1's tile and top passing again in the same run, and every own script passed on both. The
 amendment check finds the amended parity for every bit of column 13 on the ECO'd netlist, and the
-amended bench fails on release 1.1's netlist, as it must. The ECO's plan had a design review of its own
+amended bench fails on release 1.1's netlist, as it must. `signoff run --release` passed on both ECO
+configurations (28 and 30 checks), and every hand-off check passed on release 1.2's views. The ECO's plan had a design review of its own
 (E1 to E4 and R1 to R7 in [doc/design_review.rst](doc/design_review.rst)).
 
 Release 1.1 was signed off at both levels in func, shift and capture at SS, TT and FF, with every
