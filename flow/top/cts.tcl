@@ -9,6 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 set_top_routing
+reserve_hold_room
 
 # TILE CLOCK CELLS
 # Each tile's clock mux and gate go two rows below the tile's clock pin, so that the gate's output net is
@@ -137,66 +138,7 @@ set clock_tree_built 1
 read_modes placement
 
 # TILE BALANCE
-# The tree builder aims each tile's clock pin at its latest register (max_clock_tree_path). The top's
-# registers and the tile's are balanced at their means instead, so a tile whose registers come earlier
-# than the top's by more than the tolerance gets the buffer before its pin that evens the two corners
-# out best. Each buffer is tried in place and taken out again.
-proc balance_buffer {tile_pin cell name} {
-    set tile_name [string range $tile_pin 0 [string last / $tile_pin]-1]
-    set box [[[[ord::get_db_block] findInst [odb_name $tile_name]] findITerm clk] getBBox]
-    set location [list [expr {[$box xCenter] / double($::dbu)}] [expr {([$box yMin] - $::row_height) / double($::dbu)}]]
-    set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $tile_pin] -location $location \
-        -buffer_name $name -net_name $name]
-    set_dont_touch $inst
-    estimate_parasitics -placement
-    return [get_full_name $inst]
-}
-
-proc remove_balance_buffer {name} {
-    set block [ord::get_db_block]
-    set inst [$block findInst [odb_name $name]]
-    unset_dont_touch [get_cells $name]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    estimate_parasitics -placement
-}
-
-set means [top_means]
-set balance_report [open [file join $flow_reports $flow_output.tile_balance.txt] w]
-puts $balance_report "# tile, buffer, offset of its registers from the top's mean at [join $flow_corners {, }] before and after (ps)"
-foreach pin [get_pins slice*.u_tile/clk] {
-    set pin_name [get_full_name $pin]
-    regexp {slice\[(\d+)\]} $pin_name -> tile
-    lassign [tile_offset $pin $means] best offsets
-    set before $offsets
-    set choice none
-    if {$best > $tile_balance_tolerance && [tcl::mathfunc::min {*}$offsets] < 0} {
-        foreach cell $tile_balance_cells {
-            set name [balance_buffer $pin_name $cell tile_clock_balance_$tile]
-            lassign [tile_offset $pin $means] worst trial
-            remove_balance_buffer $name
-            if {$worst < $best} {
-                set best $worst
-                set choice $cell
-                set offsets $trial
-            }
-        }
-        if {$choice ne "none"} {
-            balance_buffer $pin_name $choice tile_clock_balance_$tile
-        }
-    }
-    puts $balance_report [format "%d %s %s -> %s" $tile $choice [join [lmap offset $before {format %.1f $offset}]] \
-        [join [lmap offset $offsets {format %.1f $offset}]]]
-}
-close $balance_report
+balance_tiles placement [file join $flow_reports $flow_output.tile_balance.txt]
 
 # TIMING REPAIR
 repair_design

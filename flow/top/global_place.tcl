@@ -6,6 +6,7 @@ source [file join $::env(FLOW_DIR) fences.tcl]
 
 # ROUTING LAYERS
 set_top_routing
+reserve_hold_room
 
 # GLOBAL PLACEMENT
 # The placer leaves the netlist alone here: a fence is closed to every cell outside its group, so its

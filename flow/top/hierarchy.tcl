@@ -143,3 +143,143 @@ proc tile_offset {pin means} {
     }
     return [list $worst $offsets]
 }
+
+# TILE BALANCE
+# The tree builder aims each tile's clock pin at its latest register (max_clock_tree_path). The top's
+# registers and the tile's are balanced at their means instead, so a tile whose registers are off the
+# top's mean by more than the tolerance gets the chain of buffers before its pin that evens the two
+# corners out best, or loses the one it has. Each chain is tried in place and taken out again. On
+# global routes each trial is routed incrementally, since the routes of the top's tree come out longer
+# than its placement estimates.
+# Instance by its timing name, whose brackets the database may keep escaped.
+proc block_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        error "no instance $name"
+    }
+    return $inst
+}
+
+proc balance_estimate {} {
+    if {$::balance_wires eq "global_routing"} {
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    } else {
+        estimate_parasitics -placement
+    }
+}
+
+proc balance_buffer {tile_pin cell name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set tile_name [string range $tile_pin 0 [string last / $tile_pin]-1]
+    set box [[[block_inst $tile_name] findITerm clk] getBBox]
+    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {([$box yMin] - $row_height) / double($dbu)}]]
+    set inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $tile_pin] -location $location \
+        -buffer_name $name -net_name $name]
+    set_dont_touch $inst
+    return [get_full_name $inst]
+}
+
+proc remove_balance_buffer {name} {
+    set block [ord::get_db_block]
+    set inst [block_inst $name]
+    unset_dont_touch [get_cells $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Balance buffers before a tile pin, from the driver to the pin.
+proc balance_chain {tile} {
+    set chain {}
+    foreach inst [get_cells -quiet tile_clock_balance_${tile}_*] {
+        lappend chain [get_full_name $inst]
+    }
+    return [lsort $chain]
+}
+
+# A tile's early registers cost hold delay cells on every parity bit at FF, while late ones at SS only
+# take setup slack from its outputs, which hold hundreds of ps there. A chain is judged by its FF offset
+# as long as the SS offset stays within the allowance, and by the worse of the two beyond it.
+proc balance_cost {offsets} {
+    lassign $offsets slow fast
+    if {abs($slow) <= $::tile_balance_setup_allowance} {
+        return [expr {abs($fast)}]
+    }
+    return [expr {max(abs($slow), abs($fast))}]
+}
+
+proc balance_tiles {wires report_file} {
+    set ::balance_wires $wires
+    if {$wires eq "global_routing"} {
+        global_route -start_incremental
+    }
+    set choices {{}}
+    foreach cell $::tile_balance_cells {
+        for {set length 1} {$length <= $::tile_balance_chain} {incr length} {
+            lappend choices [lrepeat $length $cell]
+        }
+    }
+    set means [top_means]
+    set report [open $report_file w]
+    puts $report "# tile, buffers, offset of its registers from the top's mean at [join $::flow_corners {, }] before and after (ps)"
+    foreach pin [get_pins slice*.u_tile/clk] {
+        set pin_name [get_full_name $pin]
+        regexp {slice\[(\d+)\]} $pin_name -> tile
+        set old [lmap name [balance_chain $tile] {get_property [get_cells $name] ref_name}]
+        lassign [tile_offset $pin $means] worst offsets
+        set best [balance_cost $offsets]
+        set before $offsets
+        set choice $old
+        if {$best > $::tile_balance_tolerance} {
+            foreach name [lreverse [balance_chain $tile]] {
+                remove_balance_buffer $name
+            }
+            foreach chain $choices {
+                set names {}
+                foreach cell $chain {
+                    lappend names [balance_buffer $pin_name $cell tile_clock_balance_${tile}_[llength $names]]
+                }
+                balance_estimate
+                lassign [tile_offset $pin $means] worst trial
+                set worst [balance_cost $trial]
+                foreach name [lreverse $names] {
+                    remove_balance_buffer $name
+                }
+                if {$worst < $best} {
+                    set best $worst
+                    set choice $chain
+                    set offsets $trial
+                }
+            }
+            set index 0
+            foreach cell $choice {
+                balance_buffer $pin_name $cell tile_clock_balance_${tile}_$index
+                incr index
+            }
+            balance_estimate
+        }
+        puts $report [format "%d %s -> %s %s -> %s" $tile [expr {[llength $old] ? [join $old +] : "none"}] \
+            [expr {[llength $choice] ? [join $choice +] : "none"}] \
+            [join [lmap offset $before {format %.1f $offset}]] [join [lmap offset $offsets {format %.1f $offset}]]]
+    }
+    close $report
+    if {$wires eq "global_routing"} {
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+    }
+}

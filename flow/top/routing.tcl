@@ -7,3 +7,19 @@ proc set_top_routing {} {
     set_global_routing_layer_adjustment $::routing_layers_signal $::routing_adjustment
     set_global_routing_layer_adjustment M6 $::band_layer_adjustment
 }
+
+# HOLD ROOM
+# Padding beside the registers that take hold delay cells, held by every stage that places up to the
+# tree. The global route stage sets none, so that its repair finds the room beside them.
+proc reserve_hold_room {} {
+    if {[info exists ::env(TRIAL_ROOM_CTS_ONLY)] && $::flow_output ne "4_cts"} {
+        return
+    }
+    foreach pattern $::hold_room_registers sites $::hold_room_sites {
+        set registers [get_cells -quiet $pattern]
+        if {![llength $registers]} {
+            error "no register matches $pattern for hold room"
+        }
+        set_placement_padding -instances $registers -right $sites
+    }
+}

@@ -33,6 +33,11 @@ set spare_reference_area 6988.2             ;# um2, the same
 
 # PLACEMENT
 set place_density 0.65
+# Room beside the registers whose hold repair takes delay cells, held from global placement to the
+# tree and given up at global route, where the repair places the cells.
+set hold_room_registers {slice*.u_input_stage1.data_q* slice*.u_output_stage1.parity_q*}
+set hold_room_sites {12 6}
+if {[info exists ::env(TRIAL_HOLD_ROOM)]} { set hold_room_sites $::env(TRIAL_HOLD_ROOM) }
 set routing_layers_signal M2-M7
 set routing_layers_clock M4-M7
 
@@ -54,7 +59,12 @@ set clock_slew_target 60.0                 ;# ps at the slow corner
 # at the slow corner against 65 ps for these.
 set clock_gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set tile_balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set tile_balance_chain 1                   ;# buffers in series before a tile pin, at most
+if {[info exists ::env(TRIAL_BALANCE_CELLS)]} { set tile_balance_cells $::env(TRIAL_BALANCE_CELLS) }
+if {[info exists ::env(TRIAL_BALANCE_CHAIN)]} { set tile_balance_chain $::env(TRIAL_BALANCE_CHAIN) }
 set tile_balance_tolerance 6.0             ;# ps of tile register offset left alone
+set tile_balance_setup_allowance 25.0      ;# ps late at SS that a tile's offset at FF may take
+if {[info exists ::env(TRIAL_ALLOW)]} { set tile_balance_setup_allowance $::env(TRIAL_ALLOW) }
 
 # REPAIR
 set repair_corners {SS FF}
@@ -66,6 +76,7 @@ set hold_margin 5.0
 # of 30 to 40 ps at FF). HB2xp67 alone, though less slow at SS against FF, took twice the cells and
 # left more bits short (run 020).
 set hold_cell_passes {{HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*} {HB1xp67_ASAP7_75t_*}}
+if {[info exists ::env(TRIAL_HOLD_PASSES)]} { set hold_cell_passes $::env(TRIAL_HOLD_PASSES) }
 set hold_buffer_percent 40
 set hold_barred_cells {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L}   ;# kept out of hold repair
 
