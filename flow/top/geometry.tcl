@@ -56,11 +56,13 @@ set die_width [snap_up [expr {[lindex $column_x 1] + $tile_width + $east_strip}]
 set die_height [snap_up [expr {$south_strip + 3 * $row_pitch + $tile_height}] $row_height]
 
 # M5 SUPPLY STRAPS
-# They run over the whole height of the die, so the south pins on M5 keep off them.
+# They run over the whole height of the die, so the south pins on M5 keep off them. The offset is the
+# middle of the first VDD strap, on an M5 track. At 0.444 um the M4 pads of its via stacks lie past the
+# framer pins' access zones (flow/top/floorplan.tcl, PIN ACCESS), which end 0.38 um in.
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
-set m5_strap_offset 0.3
+set m5_strap_offset 0.444
 
 # M6 SUPPLY STRAPS
 # A VDD and VSS pair every pitch in the strips and channels.

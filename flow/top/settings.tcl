@@ -94,3 +94,11 @@ foreach flavour {R L} {
         lappend filler_cells ${cell}_ASAP7_75t_$flavour
     }
 }
+
+# PIN ACCESS
+# Distances count inward from the inner end of an edge pin. A pin's wire may change layer only past the
+# pin layer's end-of-line keepout, and must have left that layer within pin_reach, the view writer's pin
+# halo and shortest piece, so that the hand-off abstract joins all of it to the pin.
+set pin_keepout 0.048                      ;# um, forward extension of the keepout on M4 to M6
+set pin_reach 0.2                          ;# um
+set pin_cut_spacing 0.034                  ;# um, V3 to V6 cut to cut
