@@ -133,31 +133,48 @@ ci-selftest: $(BUILD)/ldpc_tile/$(call ci_last,ldpc_tile).odb ldpc_tile-equiv-fa
 	grep -q "FAIL ldpc_tile_3_place_hold" $(CI_OUT)/selftest/negative_hold.log
 	@echo "ci-selftest: the target, slack and equivalence checks fail on their bad inputs"
 
-# PIN KEEPOUTS OF THE TILE'S ABSTRACT
-# No obstruction of the tile's abstract may lie within the end-of-line keepout of a pin shape, since the
-# top's router does not check a block's obstructions against the ends of the wires that land on its pins.
-# The fault lays an M6 obstruction over the tile side of in_data[0], as release 1.2's abstract did over
-# 290 pin shapes.
-LEF_KEEPOUT_LEF = $(BUILD)/ldpc_tile/views/ldpc_tile.lef
+# PIN KEEPOUTS OF THE ABSTRACTS
+# No obstruction of an abstract may lie within the end-of-line keepout of a pin shape, since the parent's
+# router does not check a block's obstructions against the ends of the wires that land on its pins. The
+# tile's abstract is the one that the top lands on, and the top's is its hand-off abstract. Each fault
+# lays an obstruction over the inner side of one pin: M6 beside the tile's in_data[0], as release 1.2's
+# abstract did over 290 pin shapes, and M4 beside the top's fr_data[0], as release 1.3's did over 2,182.
+LEF_KEEPOUT_LEF_ldpc_tile = $(BUILD)/ldpc_tile/views/ldpc_tile.lef
+LEF_KEEPOUT_LEF_ldpc_top = $(HANDOFF_OUT)/ldpc_top/ldpc_top.lef
 LEF_KEEPOUT_FAULT_OUT := $(CI_OUT)/lef_keepout_fault
-LEF_KEEPOUT_FAULT := my ($$bottom, $$right, $$top) = /PIN in_data\[0\]\n.*?LAYER M6 ;\s*RECT\s+\S+ (\S+) (\S+) (\S+)/s
-LEF_KEEPOUT_FAULT += or die "no M6 shape of in_data[0]\n";
-LEF_KEEPOUT_FAULT += s/^(  OBS\n)/sprintf("%s    LAYER M6 ;\n     RECT  %.3f %s %.3f %s ;\n", $$1, $$right, $$bottom,
-LEF_KEEPOUT_FAULT += $$right + 0.6, $$top)/me or die "no OBS section\n"
+LEF_KEEPOUT_PIN_ldpc_tile := in_data[0]
+LEF_KEEPOUT_PIN_ldpc_top := fr_data[0]
+LEF_KEEPOUT_LAYER_ldpc_tile := M6
+LEF_KEEPOUT_LAYER_ldpc_top := M4
+lef_keepout_pin = $(subst [,\[,$(subst ],\],$(LEF_KEEPOUT_PIN_$(1))))
+
+# $(1): level
+define lef_keepout_rules
+LEF_KEEPOUT_FAULT_$(1) := my ($$$$bottom, $$$$right, $$$$top) = /PIN $(call lef_keepout_pin,$(1))\n.*?LAYER $(LEF_KEEPOUT_LAYER_$(1)) ;\s*RECT\s+\S+ (\S+) (\S+) (\S+)/s
+LEF_KEEPOUT_FAULT_$(1) += or die "no $(LEF_KEEPOUT_LAYER_$(1)) shape of $(LEF_KEEPOUT_PIN_$(1))\n";
+LEF_KEEPOUT_FAULT_$(1) += s/^(  OBS\n)/sprintf("%s    LAYER $(LEF_KEEPOUT_LAYER_$(1)) ;\n     RECT  %.3f %s %.3f %s ;\n", $$$$1, $$$$right, $$$$bottom,
+LEF_KEEPOUT_FAULT_$(1) += $$$$right + 0.6, $$$$top)/me or die "no OBS section\n"
+
+.PHONY: lef-keepout-$(1) lef-keepout-fault-$(1)
+lef-keepout-$(1): $$(LEF_KEEPOUT_LEF_$(1)) checks/lef_keepout.py
+	$$(LAYOUT_PYTHON) checks/lef_keepout.py --lef $$(LEF_KEEPOUT_LEF_$(1)) --tech $$(TECH_LEF) --macro $(1)
+
+lef-keepout-fault-$(1): $$(LEF_KEEPOUT_LEF_$(1)) checks/lef_keepout.py
+	@mkdir -p $$(LEF_KEEPOUT_FAULT_OUT)
+	@perl -0777 -pe '$$(LEF_KEEPOUT_FAULT_$(1))' $$< > $$(LEF_KEEPOUT_FAULT_OUT)/$(1).lef
+	@if $$(MAKE) --no-print-directory lef-keepout-$(1) LEF_KEEPOUT_LEF_$(1)=$$(LEF_KEEPOUT_FAULT_OUT)/$(1).lef \
+	  > $$(LEF_KEEPOUT_FAULT_OUT)/$(1).log 2>&1; then \
+	  echo "lef-keepout-fault-$(1): the check passed an obstruction over a pin"; exit 1; fi
+	@grep "LEF KEEPOUT FAIL" $$(LEF_KEEPOUT_FAULT_OUT)/$(1).log
+	@grep -q "$(call lef_keepout_pin,$(1)) on $(LEF_KEEPOUT_LAYER_$(1)) .*(covers it)" $$(LEF_KEEPOUT_FAULT_OUT)/$(1).log || \
+	  { echo "lef-keepout-fault-$(1): the covered shape of $(LEF_KEEPOUT_PIN_$(1)) is not among the faults"; exit 1; }
+	@echo "lef-keepout-fault-$(1): the covered pin shape was found"
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call lef_keepout_rules,$(level))))
 
 .PHONY: lef-keepout lef-keepout-fault
-lef-keepout: $(LEF_KEEPOUT_LEF) checks/lef_keepout.py
-	$(LAYOUT_PYTHON) checks/lef_keepout.py --lef $(LEF_KEEPOUT_LEF) --tech $(TECH_LEF) --macro ldpc_tile
-
-lef-keepout-fault: $(BUILD)/ldpc_tile/views/ldpc_tile.lef checks/lef_keepout.py
-	@mkdir -p $(LEF_KEEPOUT_FAULT_OUT)
-	@perl -0777 -pe '$(LEF_KEEPOUT_FAULT)' $< > $(LEF_KEEPOUT_FAULT_OUT)/ldpc_tile.lef
-	@if $(MAKE) --no-print-directory lef-keepout LEF_KEEPOUT_LEF=$(LEF_KEEPOUT_FAULT_OUT)/ldpc_tile.lef \
-	  > $(LEF_KEEPOUT_FAULT_OUT)/lef_keepout.log 2>&1; then \
-	  echo "lef-keepout-fault: the check passed an obstruction over a pin"; exit 1; fi
-	@grep "LEF KEEPOUT FAIL" $(LEF_KEEPOUT_FAULT_OUT)/lef_keepout.log
-	@grep -q "in_data\[0\] on M6 .*(covers it)" $(LEF_KEEPOUT_FAULT_OUT)/lef_keepout.log || \
-	  { echo "lef-keepout-fault: the covered shape of in_data[0] is not among the faults"; exit 1; }
-	@echo "lef-keepout-fault: the covered pin shape was found"
+lef-keepout: $(foreach level,$(HANDOFF_LEVELS),lef-keepout-$(level))
+lef-keepout-fault: $(foreach level,$(HANDOFF_LEVELS),lef-keepout-fault-$(level))
 
 CI_CHECKS += lef-keepout lef-keepout-fault

@@ -101,8 +101,60 @@ def main():
         if layer not in obstruction:
             obstruction[layer] = inside
 
-    output = []
+    # PIECES APART FROM THE PINS
+    # The view writer gives a pin its net's metal near it on the pin's layer, and so also pieces of the
+    # net's wire on other tracks beside the pin. Such a piece reaches past the pin by more than the view
+    # writer's halo, or is a cut end that the obstruction of the wire beyond covers whole. Each piece
+    # that does not touch the layout pin becomes an obstruction, and a layer line left with no shape
+    # goes too.
+    signals = set(abstract.signal_pins())
+    drawn = {}
+    pin = None
+    for line in abstract.lines[: abstract.obstruction_start]:
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif pin in signals and words[:1] == ["RECT"] and pin not in drawn:
+            drawn[pin] = db.Region(db.Box(*(to_dbu(value) for value in words[1:5])))
+    loose = {}
+    for pin in signals:
+        for layer, shapes in abstract.pins[pin].items():
+            if obstruction.get(layer) is None:
+                continue
+            for piece in shapes.merged().each():
+                piece = db.Region(piece)
+                if not piece.interacting(drawn[pin]).count():
+                    loose.setdefault((pin, layer), db.Region()).insert(piece)
+    for (pin, layer), pieces in loose.items():
+        obstruction[layer] += pieces
+
+    kept_lines = []
+    moved = 0
+    pin = None
+    layer_line = None
     for number, line in enumerate(abstract.lines[: abstract.obstruction_start + 1]):
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif words[:2] == ["END", pin]:
+            pin = None
+        if pin in signals and words[:1] == ["LAYER"]:
+            layer_line = (line, words[1])
+            continue
+        if pin in signals and words[:1] == ["RECT"] and layer_line is not None:
+            box = db.Region(db.Box(*(to_dbu(value) for value in words[1:5])))
+            if (pin, layer_line[1]) in loose and (box - loose[(pin, layer_line[1])]).is_empty():
+                moved += 1
+                continue
+            if layer_line[0] is not None:
+                kept_lines.append((None, layer_line[0]))
+                layer_line = (None, layer_line[1])
+        elif words[:1] != ["RECT"]:
+            layer_line = None
+        kept_lines.append((number, line))
+
+    output = []
+    for number, line in kept_lines:
         output.append(line)
         for net in args.supplies:
             if number == abstract.port_end[net]:
@@ -124,7 +176,8 @@ def main():
     print(f"handoff_lef.py: {' '.join(args.cover)} blocked within {lef_number(box.left)} {lef_number(box.bottom)} "
           f"{lef_number(box.right)} {lef_number(box.top)}; "
           + ", ".join(f"{straps[net].count()} {net} straps" for net in args.supplies)
-          + f" on {args.supply_layer} as pin shapes")
+          + f" on {args.supply_layer} as pin shapes; {moved} pin shapes apart from their layout pins made "
+          f"obstructions")
 
 
 if __name__ == "__main__":

@@ -370,10 +370,13 @@ handoff-check-reference-fault: $(HANDOFF_REFERENCE_CLOCKS)
 	@echo "handoff-check-reference-fault: the raised offset was found"
 
 # PIN KEEPOUTS
-# The handed-off tile abstract, as the top was built with it, holds no obstruction within the end-of-line
-# keepout of a pin shape (checks/ci.mk gives the check's fault).
+# No handed-off abstract holds an obstruction within the end-of-line keepout of a pin shape: the tile's,
+# as the top was built with it, and the top's, on which a chip lands (checks/ci.mk gives the check's
+# faults).
 .PHONY: handoff-check-keepout
 handoff-check: handoff-check-keepout
 
-handoff-check-keepout: $(HANDOFF_OUT)/ldpc_tile/ldpc_tile.lef checks/lef_keepout.py
-	$(LAYOUT_PYTHON) checks/lef_keepout.py --lef $< --tech $(TECH_LEF) --macro ldpc_tile
+handoff-check-keepout: $(foreach level,$(HANDOFF_LEVELS),handoff-check-keepout-$(level))
+
+handoff-check-keepout-%: $$(HANDOFF_LEF) checks/lef_keepout.py
+	$(LAYOUT_PYTHON) checks/lef_keepout.py --lef $(HANDOFF_LEF) --tech $(TECH_LEF) --macro $*
