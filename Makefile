@@ -215,3 +215,4 @@ FORCE:
 include checks/ci.mk
 include checks/signoff.mk
 include checks/amendment.mk
+include checks/tile_hash.mk

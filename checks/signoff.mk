@@ -101,3 +101,6 @@ exception-premises-fault: $(PREMISES_TILE) $(PREMISES_TOP) checks/exception_prem
 
 # The tile's abstract against the end-of-line keepouts of its pins (checks/ci.mk).
 own-checks: lef-keepout
+
+# The tile against release 1.3's (checks/tile_hash.mk).
+own-checks: tile-hash tile-hash-fault

@@ -20,7 +20,7 @@ ldpc_top_LIBS_SS = $(ldpc_top_TILE_VIEWS)/ldpc_tile_SS.lib
 ldpc_top_LIBS_TT = $(ldpc_top_TILE_VIEWS)/ldpc_tile_TT.lib
 ldpc_top_LIBS_FF = $(ldpc_top_TILE_VIEWS)/ldpc_tile_FF.lib
 ldpc_top_INPUTS = $(ldpc_top_LEFS) $(ldpc_top_LIBS_SS) $(ldpc_top_LIBS_FF) \
-	$(filter-out flow/top/ir_grid.tcl flow/top/bumps.tcl flow/top/timing.tcl,$(wildcard flow/top/*.tcl))
+	$(filter-out flow/top/ir_grid.tcl flow/top/bumps.tcl flow/top/timing.tcl flow/top/hold_classes.tcl,$(wildcard flow/top/*.tcl))
 
 # The tile's layout joins the top's GDS with its standard cells left to the kit's layouts.
 ldpc_top_TILE_GDS = $(BUILD)/ldpc_tile/6_final.gds
@@ -67,3 +67,18 @@ $(BUILD)/ldpc_top/reports/timing/6_final.%.figures: $(BUILD)/ldpc_top/6_final.od
 	@$(ldpc_top_ENV) FLOW_INPUT=6_final FLOW_OUTPUT=timing/6_final.$* \
 	  FLOW_MODE=$(word 1,$(subst ., ,$*)) FLOW_CORNER=$(word 2,$(subst ., ,$*)) \
 	  $(PNR_RUN) flow/top/timing.tcl 2>&1 | tee $(BUILD)/ldpc_top/logs/timing_$*.log
+
+# HOLD DELAY CELLS BY PATH CLASS
+# The delay cells of the global route stage and of the final layout by the class of path they pad, and
+# the ends short of hold before the repair, from the tree stage routed as the global route stage does.
+.PHONY: ldpc_top-hold-classes
+ldpc_top-hold-classes: $(BUILD)/ldpc_top/6_final.odb flow/top/hold_classes.tcl
+	@mkdir -p $(BUILD)/ldpc_top/logs
+	@for stage in 5_1_global_route 6_final; do \
+	  $(ldpc_top_ENV) FLOW_INPUT=$$stage FLOW_OUTPUT=$$stage $(PNR_RUN) flow/top/hold_classes.tcl \
+	    > $(BUILD)/ldpc_top/logs/hold_classes_$$stage.log 2>&1 || { tail -5 $(BUILD)/ldpc_top/logs/hold_classes_$$stage.log; exit 1; }; \
+	  cat $(BUILD)/ldpc_top/reports/$$stage.hold_classes.txt; done
+	@$(ldpc_top_ENV) FLOW_INPUT=4_cts FLOW_OUTPUT=4_cts.unrepaired HOLD_CLASSES_TIMING=1 $(PNR_RUN) \
+	  flow/top/hold_classes.tcl > $(BUILD)/ldpc_top/logs/hold_classes_4_cts.log 2>&1 || \
+	  { tail -5 $(BUILD)/ldpc_top/logs/hold_classes_4_cts.log; exit 1; }
+	@cat $(BUILD)/ldpc_top/reports/4_cts.unrepaired.hold_classes.txt

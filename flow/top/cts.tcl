@@ -124,6 +124,48 @@ unset_dont_use $clock_gate_cells
 clock_tree_synthesis {*}$clock_tree_options
 set_dont_use $clock_gate_cells
 
+# CLOCK BUFFERS AT THE STACKS
+# A large clock buffer draws its current through the rails to the nearest M2-M5 via stack. The builder
+# put some at the ends of rows next to the tiles, 2 to 4 um past the last stack, and release 1.3's worst
+# static drop was such a rail (run 052). A tree buffer further than the reach past its row's last stack
+# goes back onto that stack, and the detailed placement below makes it legal.
+set stack_pairs {}
+foreach wire [[$block findNet VDD] getSWires] {
+    foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] < [$box getDX]} continue
+        lappend stack_pairs [list [$box xCenter] [$box yMin] [$box yMax]]
+    }
+}
+set stack_xs [lsort -integer -unique [lmap pair $stack_pairs {lindex $pair 0}]]
+set pitch [lindex $stack_xs end]
+foreach x0 [lrange $stack_xs 0 end-1] x1 [lrange $stack_xs 1 end] {
+    set pitch [expr {min($pitch, $x1 - $x0)}]
+}
+set moved_clock_buffers 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $clock_buffers || ![regexp {^(clkbuf_|tile_row_)} [$inst getName]]} continue
+    set box [$inst getBBox]
+    set west ""
+    set east ""
+    foreach pair $stack_pairs {
+        lassign $pair x bottom top
+        if {[$box yCenter] < $bottom || [$box yCenter] > $top} continue
+        if {$x <= [$box xCenter] && ($west eq "" || $x > $west)} {
+            set west $x
+        } elseif {$x > [$box xCenter] && ($east eq "" || $x < $east)} {
+            set east $x
+        }
+    }
+    # A row's last stack has none within a strap pitch beyond it.
+    if {$west ne "" && $east ne "" && $east - $west <= $pitch + 1} continue
+    set best [expr {$west eq "" || ($east ne "" && $east - [$box xCenter] < [$box xCenter] - $west) ? $east : $west}]
+    if {$best eq "" || abs($best - [$box xCenter]) <= $clock_buffer_stack_reach * $dbu} continue
+    $inst setLocation [expr {int($best - [$box dx] / 2)}] [$box yMin]
+    incr moved_clock_buffers
+}
+puts "clock buffers: $moved_clock_buffers moved from row ends onto their last via stack pair"
+
 # SELECT NETS
 # The clock muxes' select is a constant in every mode, so design repair under the modes' case analysis
 # never sees its slew. It is repaired here, while the test pins are still free, once the muxes stand at
@@ -143,6 +185,83 @@ balance_tiles placement [file join $flow_reports $flow_output.tile_balance.txt]
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# PORT REGISTER CLOCKS
+# The start and valid registers take no clock gate, so the tree clocks them up to 90 ps ahead of the
+# gated registers near the mean, and their ports' half period then holds a wire of up to 250 um. Each
+# gets the chain of clock buffers, or none, that leaves the most setup slack at SS once hold at FF is
+# padded to its margin, a delay cell costing about three times at SS what it gives at FF (run 052).
+proc end_slack {pin delay scene} {
+    with_output_to_variable text [list report_checks -path_delay $delay -scenes $scene -to $pin -format end -digits 2]
+    foreach line [split $text \n] {
+        set words [regsub -all {\([^)]*\)} $line {}]
+        if {[llength $words] == 4 && [string is double -strict [lindex $words 3]]} {
+            return [lindex $words 3]
+        }
+    }
+    error "no $delay path to [get_full_name $pin] in $scene"
+}
+
+proc register_score {pin} {
+    estimate_parasitics -placement
+    set short [expr {max(0.0, $::hold_margin - [end_slack $pin min FF])}]
+    expr {[end_slack $pin max SS] - $::hold_cell_ratio * $short}
+}
+
+set port_registers {}
+foreach port [get_ports {fr_valid* fr_start*}] {
+    foreach endpoint [get_fanout -from $port -flat -endpoints_only] {
+        if {[get_property $endpoint direction] ne "input"} continue
+        if {![get_property [get_cells -of_objects $endpoint] is_sequential]} continue
+        if {[get_full_name $endpoint] ni [lmap pin $port_registers {get_full_name $pin}]} {
+            lappend port_registers $endpoint
+        }
+    }
+}
+set register_choices {{}}
+foreach cell $port_register_clock_cells {
+    lappend register_choices [list $cell] [list $cell $cell]
+}
+set register_report [open [file join $flow_reports $flow_output.port_registers.txt] w]
+puts $register_report "# register, clock buffers, setup at SS less the padding that hold at FF takes, before and after (ps)"
+set index 0
+foreach endpoint $port_registers {
+    set register [get_cells -of_objects $endpoint]
+    set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
+    set location [lmap value [[block_inst [get_full_name $register]] getLocation] {expr {$value / double($dbu)}}]
+    set best ""
+    foreach chain $register_choices {
+        set names {}
+        foreach cell $chain {
+            set buffer [insert_buffer -buffer_cell $cell -load_pins $clock_pin -location $location \
+                -buffer_name port_register_clock_${index}_[llength $names] \
+                -net_name port_register_clock_${index}_[llength $names]]
+            lappend names [get_full_name $buffer]
+        }
+        set score [register_score $endpoint]
+        foreach name [lreverse $names] {
+            remove_balance_buffer $name
+        }
+        if {$best eq ""} {
+            set before $score
+        }
+        if {$best eq "" || $score > $best + 0.5} {
+            set best $score
+            set choice $chain
+        }
+    }
+    set count 0
+    foreach cell $choice {
+        set_dont_touch [insert_buffer -buffer_cell $cell -load_pins $clock_pin -location $location \
+            -buffer_name port_register_clock_${index}_$count -net_name port_register_clock_${index}_$count]
+        incr count
+    }
+    estimate_parasitics -placement
+    puts $register_report [format "%s %s %.1f -> %.1f" [get_full_name $register] \
+        [expr {[llength $choice] ? [join $choice +] : "none"}] $before $best]
+    incr index
+}
+close $register_report
 
 # HOLD
 # Hold is left to global route, whose estimates are nearer the routed wires. On placement estimates

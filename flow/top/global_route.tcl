@@ -20,24 +20,10 @@ global_route -allow_congestion -congestion_report_file $first_congestion
 estimate_parasitics -global_routing
 
 # TILE BALANCE
-if {![info exists ::env(TRIAL_NO_GR_BALANCE)]} {
+# The routes of the top's tree come out longer than their placement estimates, the tiles' clock paths
+# less so, so the tiles are balanced again on the routes before the repair.
 balance_tiles global_routing [file join $flow_reports $flow_output.tile_balance.txt]
-}
 
-# PORT BUDGETS
-# Read again on the routes' estimates, so that the budgets count from the register nearest the mean
-# that the repair sees. Taken on placement estimates, that register lay up to 7 ps off it at FF.
-if {[info exists ::env(TRIAL_REREAD)]} {
-foreach mode {func shift} {
-    set_mode $mode
-    if {$mode eq "shift"} {
-        set ::SIGNOFF_MODE shift
-    }
-    read_sdc -mode $mode $::env(FLOW_SDC)
-    unset -nocomplain ::SIGNOFF_MODE
-}
-set_mode func
-}
 report_stage [dict merge [mode_figures] [dict create overflow [overflow_count $first_congestion]]] \
     $flow_output.unrepaired
 

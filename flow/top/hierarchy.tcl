@@ -212,17 +212,6 @@ proc balance_chain {tile} {
     return [lsort $chain]
 }
 
-# A tile's early registers cost hold delay cells on every parity bit at FF, while late ones at SS only
-# take setup slack from its outputs, which hold hundreds of ps there. A chain is judged by its FF offset
-# as long as the SS offset stays within the allowance, and by the worse of the two beyond it.
-proc balance_cost {offsets} {
-    lassign $offsets slow fast
-    if {abs($slow) <= $::tile_balance_setup_allowance} {
-        return [expr {abs($fast)}]
-    }
-    return [expr {max(abs($slow), abs($fast))}]
-}
-
 proc balance_tiles {wires report_file} {
     set ::balance_wires $wires
     if {$wires eq "global_routing"} {
@@ -241,8 +230,7 @@ proc balance_tiles {wires report_file} {
         set pin_name [get_full_name $pin]
         regexp {slice\[(\d+)\]} $pin_name -> tile
         set old [lmap name [balance_chain $tile] {get_property [get_cells $name] ref_name}]
-        lassign [tile_offset $pin $means] worst offsets
-        set best [balance_cost $offsets]
+        lassign [tile_offset $pin $means] best offsets
         set before $offsets
         set choice $old
         if {$best > $::tile_balance_tolerance} {
@@ -256,7 +244,6 @@ proc balance_tiles {wires report_file} {
                 }
                 balance_estimate
                 lassign [tile_offset $pin $means] worst trial
-                set worst [balance_cost $trial]
                 foreach name [lreverse $names] {
                     remove_balance_buffer $name
                 }

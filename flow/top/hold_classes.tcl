@@ -5,7 +5,8 @@ source [file join $::env(FLOW_DIR) routing.tcl]
 
 # Hold delay cells and hold misses by path class, for the run records. With HOLD_CLASSES_TIMING set,
 # the stage is routed globally as the global route stage does before its repair, and the misses at FF
-# and their setup slack at SS are written by class, with the clock arrivals of the worst framer bit.
+# and their setup slack at SS are written by class, with the clock arrivals of the worst framer bit and
+# a density map. HOLD_CLASSES_REREAD reads the port budgets again on the routes' estimates first.
 set out_name [file join $flow_reports $flow_output]
 set timing [expr {[info exists ::env(HOLD_CLASSES_TIMING)] && $::env(HOLD_CLASSES_TIMING)}]
 set hold_cell_pattern {HB[1-4]xp67_ASAP7_75t_*}

@@ -43,31 +43,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: $port_buffers inputs buffered"
 
-# SCAN INPUTS
-# The first flop of a chain holds against the shift clock's mean arrival with an input delay of 0, and
-# sits behind a clock gate up to 90 ps later at SS. Hold repair takes the worst ends first, and at
-# these it had to move cells in full rows, which cost setup and undid its whole first pass. The delay
-# goes in beside the port instead, where the south strip has room.
-set scan_input_cells [lrepeat 2 HB4xp67_ASAP7_75t_R]
-if {[info exists ::env(TRIAL_SCAN_INPUT_CELLS)]} { set scan_input_cells $::env(TRIAL_SCAN_INPUT_CELLS) }
-unset_dont_use $scan_input_cells
-foreach port [get_ports scan_in*] {
-    set box [[$block findBTerm [get_full_name $port]] getBBox]
-    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-    set delays {}
-    foreach cell $scan_input_cells {
-        set net [get_nets -of_objects $port]
-        set loads [get_pins -of_objects $net -filter "direction == input"]
-        lappend delays [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-            -buffer_name scan_input_delay -net_name scan_input_delay]
-    }
-    foreach delay $delays {
-        set_dont_touch $delay
-    }
-}
-set_dont_use $scan_input_cells
-puts "scan inputs: [llength $scan_input_cells] delay cells on each of [llength [get_ports scan_in*]] ports"
-
 # DESIGN REPAIR
 set repair_design_options {}
 flow_hook place

@@ -12,9 +12,6 @@ proc set_top_routing {} {
 # Padding beside the registers that take hold delay cells, held by every stage that places up to the
 # tree. The global route stage sets none, so that its repair finds the room beside them.
 proc reserve_hold_room {} {
-    if {[info exists ::env(TRIAL_ROOM_CTS_ONLY)] && $::flow_output ne "4_cts"} {
-        return
-    }
     foreach pattern $::hold_room_registers sites $::hold_room_sites {
         set registers [get_cells -quiet $pattern]
         if {![llength $registers]} {

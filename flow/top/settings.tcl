@@ -33,11 +33,12 @@ set spare_reference_area 6988.2             ;# um2, the same
 
 # PLACEMENT
 set place_density 0.65
-# Room beside the registers whose hold repair takes delay cells, held from global placement to the
-# tree and given up at global route, where the repair places the cells.
-set hold_room_registers {slice*.u_input_stage1.data_q* slice*.u_output_stage1.parity_q*}
-set hold_room_sites {12 6}
-if {[info exists ::env(TRIAL_HOLD_ROOM)]} { set hold_room_sites $::env(TRIAL_HOLD_ROOM) }
+# Six sites beside each framer register, about an HB3xp67, held from global placement to the tree
+# and given up at global route, where the repair puts the bits' delay cells. Without them the rows
+# there were 64% full around the bits and the repair's first pass stopped where it had to move cells
+# (run 052); padding the tile parity registers too cost 50 ps of setup at the tree (run 053).
+set hold_room_registers {slice*.u_input_stage1.data_q*}
+set hold_room_sites 6
 set routing_layers_signal M2-M7
 set routing_layers_clock M4-M7
 
@@ -53,30 +54,30 @@ set tile_row_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 32
 set clock_cluster_diameter 20.0
 set clock_wire_layer M5
+set clock_buffer_stack_reach 1.0           ;# um past a row's last via stack, at most
 set clock_skew_target 40.0                 ;# ps at the slow corner
 set clock_slew_target 60.0                 ;# ps at the slow corner
 # Copies of the RTL's gates, taken by the tree builder alone. The DC gates need 110 ps of enable setup
 # at the slow corner against 65 ps for these.
 set clock_gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
-set tile_balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-set tile_balance_chain 1                   ;# buffers in series before a tile pin, at most
-if {[info exists ::env(TRIAL_BALANCE_CELLS)]} { set tile_balance_cells $::env(TRIAL_BALANCE_CELLS) }
-if {[info exists ::env(TRIAL_BALANCE_CHAIN)]} { set tile_balance_chain $::env(TRIAL_BALANCE_CHAIN) }
+# A tile's offset from the top's mean can be nearly equal at SS and FF, which one RVT buffer (twice
+# as slow at SS) cannot even out: chains of two, and LVT cells, come nearer at both corners.
+set tile_balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set tile_balance_chain 2                   ;# buffers in series before a tile pin, at most
 set tile_balance_tolerance 6.0             ;# ps of tile register offset left alone
-set tile_balance_setup_allowance 25.0      ;# ps late at SS that a tile's offset at FF may take
-if {[info exists ::env(TRIAL_ALLOW)]} { set tile_balance_setup_allowance $::env(TRIAL_ALLOW) }
+set port_register_clock_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set hold_cell_ratio 3.0                    ;# delay at SS over delay at FF of a hold delay cell
 
 # REPAIR
 set repair_corners {SS FF}
 set setup_margin 0.0
 set hold_margin 5.0
 # A port bit's hold delay must fit between a hold bound at FF and a setup bound at SS, about a tenth of
-# the tree's latency apart. The large delay cells come first, and a second pass of the smallest tops
-# up the bits that the first left short (run 019: 730 bits, since HB3xp67 and HB4xp67 come in steps
-# of 30 to 40 ps at FF). HB2xp67 alone, though less slow at SS against FF, took twice the cells and
-# left more bits short (run 020).
-set hold_cell_passes {{HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*} {HB1xp67_ASAP7_75t_*}}
-if {[info exists ::env(TRIAL_HOLD_PASSES)]} { set hold_cell_passes $::env(TRIAL_HOLD_PASSES) }
+# the tree's latency apart. The first pass offers HB1xp67 beside the large cells, so that a bit with no
+# setup left for an HB4xp67 step takes a smaller one: with the large cells alone it stopped at 284 such
+# bits in release 1.3 and left the rest to the HB1xp67 pass (run 052). The second pass tops up what the
+# first left short. HB2xp67 alone took twice the cells and left more bits short (run 020).
+set hold_cell_passes {{HB1xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*} {HB1xp67_ASAP7_75t_*}}
 set hold_buffer_percent 40
 set hold_barred_cells {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_L}   ;# kept out of hold repair
 
