@@ -234,6 +234,35 @@ class Grid:
         return shapes
 
 
+def nets_of(def_path, instance):
+    found = {}
+    name = None
+    pins = []
+    in_nets = False
+    with open_text(def_path) as stream:
+        for line in stream:
+            if not in_nets:
+                in_nets = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            text = line.strip()
+            if text.startswith("- "):
+                fields = text.split(None, 2)
+                name = fields[1]
+                pins = []
+                text = fields[2] if len(fields) > 2 else ""
+            if name is None:
+                continue
+            head = re.split(r"\+ |;", text, maxsplit=1)
+            pins += [(cell.replace("\\", ""), pin) for cell, pin in re.findall(r"\( (\S+) (\S+) \)", head[0])]
+            if len(head) > 1 or text.endswith(";"):
+                if any(cell == instance for cell, _ in pins):
+                    found[name.replace("\\", "")] = pins
+                name = None
+    return found
+
+
 # HELPERS
 def classify(name, cell):
     if cell == "ldpc_tile":
@@ -573,6 +602,17 @@ def main():
         if clock:
             distance, name = min(clock)
             out(f"  nearest clock buffer, {distance:.1f} um away: {reference.describe(name)}")
+
+    # NETS OF THE CELL
+    out("NETS")
+    for name, pins in nets_of(run.grid.path, node).items():
+        places = [run.nodes[cell] for cell, _ in pins if cell in run.nodes]
+        own = [pin for cell, pin in pins if cell == node]
+        if places:
+            xs = [place[0] for place in places]
+            ys = [place[1] for place in places]
+            out(f"  net {name} on {', '.join(own)}: {len(pins)} pins from x {min(xs):.1f} to {max(xs):.1f} "
+                f"and y {min(ys):.1f} to {max(ys):.1f}")
 
     # RAIL AND STACK
     out("RAIL")
