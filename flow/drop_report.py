@@ -605,7 +605,10 @@ def main():
 
     # NETS OF THE CELL
     out("NETS")
-    for name, pins in nets_of(run.grid.path, node).items():
+    nets = nets_of(run.grid.path, node)
+    if len(nets) > 4:
+        out(f"  {len(nets)} nets, the first 4 of them:")
+    for name, pins in list(nets.items())[:4]:
         places = [run.nodes[cell] for cell, _ in pins if cell in run.nodes]
         own = [pin for cell, pin in pins if cell == node]
         if places:
