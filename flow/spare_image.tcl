@@ -10,7 +10,8 @@ read_def [file join $build $stage.def]
 # SPARE CLUSTERS
 # Placed cells in grey, blocks in blue and spare cells in red, each spare drawn a micron larger all
 # round so that a cluster shows at this scale. Written as a plain pixel map, north row first, for the
-# image converter.
+# image converter. With IMAGE_MASTERS the cells of those masters are drawn in red instead, the spares
+# among them aside, half a micron larger all round.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -35,10 +36,21 @@ proc paint {box margin colour} {
     }
 }
 
+set marked_masters [expr {[info exists ::env(IMAGE_MASTERS)] ? $::env(IMAGE_MASTERS) : {}}]
+set margin [expr {[llength $marked_masters] ? 0.5 : 1.0}]
+proc marked {name} {
+    foreach pattern $::marked_masters {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match spare_* [$inst getName]]} {
+    set spare [string match spare_* [$inst getName]]
+    if {[llength $marked_masters] ? !$spare && [marked [$master getName]] : $spare} {
         lappend spares $inst
     } elseif {[$master isBlock]} {
         paint [$inst getBBox] 0 [binary format c3 {40 60 120}]
@@ -47,7 +59,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach inst $spares {
-    paint [$inst getBBox] 1.0 [binary format c3 {230 30 30}]
+    paint [$inst getBBox] $margin [binary format c3 {230 30 30}]
 }
 
 set map [open $::env(SPARE_IMAGE) w]
@@ -57,4 +69,4 @@ for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
     puts -nonewline $map [join [lindex $canvas $row] ""]
 }
 close $map
-puts "spare image: [llength $spares] spare cells on $columns x $rows pixels"
+puts "spare image: [llength $spares] cells marked on $columns x $rows pixels"

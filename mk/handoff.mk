@@ -101,6 +101,19 @@ doc/images/%_spares.png: $(HANDOFF_BUILD)/%/6_final.odb flow/spare_image.tcl
 	  { tail -5 $(HANDOFF_LOGS)/$*_spares.log; exit 1; }
 	@$(IMAGE_CONVERT) $(HANDOFF_LOGS)/$*_spares.ppm -strip $@
 
+# The top's hold delay cells, drawn the same way (run records 052 and 054).
+HOLD_IMAGE_MASTERS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+.PHONY: hold-image
+hold-image: doc/images/ldpc_top_hold_cells.png
+
+doc/images/ldpc_top_hold_cells.png: $(HANDOFF_BUILD)/ldpc_top/6_final.odb flow/spare_image.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@$(ldpc_top_ENV) FLOW_BUILD=$(HANDOFF_BUILD)/ldpc_top FLOW_INPUT=6_final SPARE_IMAGE_WIDTH=$(SPARE_IMAGE_WIDTH) \
+	  SPARE_IMAGE=$(HANDOFF_LOGS)/ldpc_top_hold_cells.ppm IMAGE_MASTERS='$(HOLD_IMAGE_MASTERS)' \
+	  $(VIEWER_RUN) flow/spare_image.tcl > $(HANDOFF_LOGS)/ldpc_top_hold_cells.log 2>&1 || \
+	  { tail -5 $(HANDOFF_LOGS)/ldpc_top_hold_cells.log; exit 1; }
+	@$(IMAGE_CONVERT) $(HANDOFF_LOGS)/ldpc_top_hold_cells.ppm -strip $@
+
 # ABSTRACTS
 # The tile's is the one that the top was built with.
 $(HANDOFF_OUT)/ldpc_tile/ldpc_tile.lef: $(HANDOFF_BUILD)/ldpc_tile/views/ldpc_tile.lef
