@@ -548,3 +548,60 @@ Checked without a finding
 - The M6 bands, with a third of the tile's tracks for the widest bus over a tile (386 wires at
   P = 6 against 640 tracks), and a run of about 94 um of M6 across a tile.
 - Die edges of 3,088 west and 2,568 east pins along 562 um, and 112 south pins.
+
+
+Release 1.4
+===========
+
+Release 1.4 keeps release 1.3's tile and recovers the top's area and power at the cause of its hold
+delay cells, traces its static drop and gives the top an abstract that a chip's router lands on (runs
+052 to 054). D1 to D4 are the plan's review findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - status
+   * - D1
+     - serious
+     - The tile's pin access needs its rows and straps about 1 to 1.5 um inside the edge. The top's rows
+       start at the die edge and its first M5 pair lies 0.30 to 0.612 um in, with a via stack and an M4
+       pad under each follow-pin crossing, so about 1,030 of the 3,088 framer pins could not keep their
+       wire past the keepout.
+     - The top's edge pins get a zone of their own: per-pin blockages of the layers and cuts beside each
+       pin up to its first usable track, a track block where the wire must have left the pin layer, and
+       the first M5 strap moved from 0.300 to 0.444 um so that its pads clear the zones. The floorplan
+       stops on any supply shape inside a zone. Rows and outline are unchanged.
+     - ``make lef-keepout`` on both abstracts (4,101 shapes on release 1.3's top abstract, none on
+       1.4's) and its fault; sign-off's routing check; the top's drop run (run 054)
+     - closed
+   * - D2
+     - serious
+     - The top's count moved with the tile build alone (7,861 to 19,585 in run 050), and every tile stage
+       hashes the common scripts and the router's hooks, so a change made for the top can run the tile
+       again and move its views.
+     - The tile's final DEF and views are compared by hash with release 1.3's, and the top's fix is shown
+       on release 1.2's tile as well.
+     - ``make tile-hash`` and its fault; the fix on release 1.2's tile (run 053)
+     - closed
+   * - D3
+     - moderate
+     - Flat timing against both levels' registers is reported, not judged, and takes a tile register as
+       its reference, so a top that meets it can still fall behind release 1.3 on the judged reading.
+     - The aim is set on the judged reading against the top's register in every mode at SS and FF,
+       and the both-levels reading is run in the release and reported with its figure.
+     - ``make signoff`` (flat timing against the top's register); ``make flat-timing-both-levels``
+       (run 054)
+     - closed
+   * - D4
+     - moderate
+     - The spare cells sit in the placed count and in the power, so a count or power aim could be met
+       or missed by them alone.
+     - Every count and power figure gives the spares apart.
+     - the release table in *Releases*, Release 1.4
+     - closed
