@@ -8,7 +8,14 @@ timing and reset rule are specified in *Encoder interface*, and the floorplan an
 these notes in *SC-LDPC encoder specification*.
 
 Figures marked *planned* are estimates. The measured ones come from the routed layouts of release
-1.3 (run 051), which signed off at both levels, unless a run is named beside them.
+1.4 (run 054), which signed off at both levels, unless a run is named beside them.
+
+Release 1.4 keeps release 1.3's tile, whose views are equal by hash, and rebuilds the top. An
+integrator must take the top's views again. Its ports, pin order, outline, supply pins, port budgets
+and spare cells are unchanged; its edge pins now keep their wire on the pin layer past the pin and its
+end-of-line keepout, so its abstract lays no obstruction within the keepout of any pin shape (see
+LEF). It carries 7,585 hold delay cells against 20,089, and its clock arrives about 11 ps earlier
+(*Releases*, Release 1.4).
 
 Release 1.3 is a new base-layer revision. Against release 1.2 an integrator must take every view
 again, since every layer of both levels was rebuilt. The top's ports, pin order, outline, supply pins
@@ -77,21 +84,21 @@ clock pins. The outside registers (the framer's launch registers, the line mappe
 registers, the AHB fabric) are assumed to be clocked at that same mean arrival. The chip's clock
 tree must therefore be balanced to our registers' mean arrival, which means reaching our ``clk`` pin
 earlier than its own registers by the latency below. The figures are the means over the top's own
-registers on the extracted routed layout of run 046c, midway between early and late arrival, without
-derates (``ldpc_top_clocks.txt``).
+registers on the extracted routed layout of run 054, midway between early and late arrival, without
+derates (``ldpc_top_clocks.txt``). Release 1.3's were 413.7, 320.0 and 267.6 ps for ``clk``.
 
 =================================================  ========  ========  ========
 clock, at the top's registers                      SS        TT        FF
 =================================================  ========  ========  ========
-``clk`` (func and capture)                         406.8 ps  312.3 ps  259.0 ps
-``hclk`` (func and capture)                        154.1 ps  110.1 ps  85.8 ps
-``shift_clk0`` (shift, top chains and scan_in)     470.8 ps  365.2 ps  304.7 ps
-``shift_clk3`` (shift, scan_out retiming flops)    387.6 ps  301.3 ps  251.8 ps
+``clk`` (func and capture)                         402.8 ps  309.0 ps  256.1 ps
+``hclk`` (func and capture)                        153.5 ps  109.7 ps  85.6 ps
+``shift_clk0`` (shift, top chains and scan_in)     432.8 ps  332.3 ps  275.3 ps
+``shift_clk3`` (shift, scan_out retiming flops)    413.2 ps  323.0 ps  271.0 ps
 =================================================  ========  ========  ========
 
 ``lm_parity`` shows why. Its 45% output delay leaves 677.9 x 0.55 - 20.4 = 352 ps at SS for
 clock-to-Q, the output buffer and the wire from output stage 2, which sits at the east edge. If the
-chip balanced its tree to our ``clk`` pin instead, the 407 ps of latency would come out of those
+chip balanced its tree to our ``clk`` pin instead, the 403 ps of latency would come out of those
 352 ps and the path would fail. Release 1.0 had 637.9 ps at SS, so a chip built for it must reach
 ``clk`` about 231 ps later than before, at the new pin on the west edge.
 
@@ -180,11 +187,11 @@ Abstract and blockages
   and the other layers as the merged blockage of their shapes.
 - M9 holds only the supply straps, which are the supply pins (below). M8 carries power only and is
   blocked.
-- The block's own wiring runs on from many pin shapes inside the ring, and the LEF gives that wiring
-  as an obstruction beside the pin. In release 1.3, 4,101 of the top's pin shapes (4,051 on M4, 50 on
-  M5) have an obstruction within their end-of-line keepout, which a chip router may not check against
-  a block while a sign-off rule check does. The chip's rule check must read the block's GDS, not
-  only its LEF, at these pins. The tiles' abstract, on which the top lands, has none.
+- Each edge pin's wire inside the block stays on the pin layer for at least 0.132 um (the pin and
+  its end-of-line keepout) and leaves it within 0.2 um, so the LEF gives the pin that whole wire and
+  lays no obstruction within the end-of-line keepout of any pin shape (``make lef-keepout``). A chip
+  wire may end on any pin. Release 1.3's top abstract had 4,101 such pin shapes (4,051 on M4, 50 on
+  M5). The tiles' abstract, on which the top lands, has none either.
 
 
 Power

@@ -71,9 +71,10 @@ In the table below, the VDD and VSS columns hold the command's figures at each r
 the rows marked x4, which are four times a measured run (see Shift power by phase). The columns at
 1.25 times the power are computed, and the share is the level's part of 3% at 1.25 times the power.
 A run is named by its folder and the first digits of its layout's DEF hash. Figures in the text are
-those of run 051, on the layouts of release 1.3. Release 1.1's layouts (run 046c) gave 0.448% and
-1.251% on VDD in the functional workload and 2.734% summed at 1.25 times the power in phase 0's
-window, and release 1.0's (run 040) 0.39%, 1.21% and 2.65%.
+those of run 054, on the layouts of release 1.4, whose tile is release 1.3's. Release 1.3's layouts
+(run 051) gave 0.425% and 1.533% on VDD in the functional workload and 2.710% summed at 1.25 times
+the power in phase 0's window, release 1.1's (run 046c) 0.448%, 1.251% and 2.734%, and release
+1.0's (run 040) 0.39%, 1.21% and 2.65%.
 
 .. include:: power_results.inc
 
@@ -81,10 +82,12 @@ Summed over the levels per rail:
 
 .. include:: power_sums.inc
 
-The functional workload is the largest at both levels. Its worst rail sums to 2.4% at 1.25 times the
-power, against 3%. The top's drop rose from 1.251% in release 1.1 to 1.533% at 1 x, while its power rose
-by 1.4% only, and the worst drop sits over the west column of tiles. We did not trace the rise in this
-release. The shift workload draws 36%
+The functional workload is the largest at both levels. Its worst rail sums to 2.05% at 1.25 times
+the power, against 3%. The top's functional drop is 1.218% at 1 x, against 1.533% in release 1.3. There
+the worst node was a clock leaf buffer that stood 2.4 um past its row's last M2 to M5 via stack, so
+that its 85 uA crossed 2.4 um of thin rail (run 052); the tree stage now moves such buffers back onto
+the stack, and the worst node lies in tile 6. flow/drop_report.py gives the cell, rail, stack, straps
+and bumps at a run's worst node. The shift workload draws 36%
 of the functional power at the top, since a tile draws 10.2 mW while shifting against 29.1 mW while
 encoding. The window after phase 0's edge is
 the hardest shift case. Its top figure is an upper bound that exceeds the top's 2.0% share,
@@ -101,7 +104,8 @@ square of about a micron. The scale runs from white (no drop) through yellow and
 limit at the workload's power (0.8% or 5.6 mV for the tile, 1.6% or 11.2 mV for the top). Purple
 marks a drop over it, and grey a square without cells. The command reports each tile at the top as
 one node, so its outline takes one colour. flow/drop_map.py draws them from the command's voltage
-files (make power-images), from the runs of run 051 in the results table.
+files (make power-images), from the runs of run 054 in the results table (the tile's are run 051's,
+on the same layout).
 
 .. figure:: images/ir_ldpc_tile_func.png
    :width: 260

@@ -2,6 +2,98 @@
 Releases
 ========
 
+Release 1.4
+===========
+
+Release 1.4 recovers the top's area and power at the cause of its hold delay cells, removes the cause
+of its static drop rise and gives the top an abstract on whose pins a chip's router lands. The tile is
+release 1.3's: its final DEF and views are equal by hash to run 051's. Release 1.4 is the design, flow
+and checks of commit 924ed86, on which run 054 rebuilt both levels from RTL on a clean clone with an
+empty build folder and signed them off. The commits after it change only documents, run records,
+pictures, the power tables and the sign-off record that run 054 wrote. No target of the specification
+and no locked limit changed, and the benches are release 1.3's.
+
+What changed
+------------
+
+- The top's hold repair at global route offers HB1xp67 in its first pass beside HB3xp67 and
+  HB4xp67, so that a framer bit with too little setup for an HB4xp67 step takes a smaller one instead
+  of stopping the pass. The framer registers keep six sites of room beside them from global placement
+  to the tree, given up at global route where the repair puts their delay cells (runs 052 and 053).
+- The tiles are balanced against the top's mean by chains of up to two RVT or LVT buffers before
+  their clock pins, at the tree and again on the global routes before the repair. The start and valid
+  registers, which take no clock gate, get the clock buffers that leave them most setup once their
+  hold is padded.
+- Tree buffers that stood past a row's last M2 to M5 via stack go back onto it, which removes release
+  1.3's worst drop node (run 052).
+- The top's edge pins get an access zone of their own. Each pin's wire stays on the pin layer past the
+  pin and its end-of-line keepout and leaves it within 0.2 um; the layers and cuts beside each pin are
+  blocked while the top routes, and the first M5 strap moved from 0.300 to 0.444 um so that its via
+  pads clear the zones. Rows and outline are unchanged. The top's hand-off abstract turns pin pieces
+  apart from the drawn pin into obstructions, and ``make lef-keepout`` checks both levels' abstracts.
+- ``make tile-hash`` compares the tile's final DEF and views with release 1.3's, and ``make
+  ldpc_top-hold-classes`` and ``make hold-image`` give the top's delay cells by path class and as a
+  picture.
+
+Before and after
+----------------
+
+============================================  ======================  ======================
+figure                                        release 1.3 (051)       release 1.4 (054)
+============================================  ======================  ======================
+tile setup at SS / hold at FF                 +29.6 / +10.0 ps        +29.6 / +10.0 ps
+top setup at SS / hold at FF                  +12.0 / +6.1 ps         +18.6 / +7.0 ps
+flat, top's register: setup SS / hold FF      +12.9 / +5.4 ps         +18.4 / +5.6 ps
+flat, both levels: setup SS / hold FF         +4.4 / +1.1 ps          +3.7 / +5.6 ps
+skew across the hierarchy, SS / FF            94.6 / 68.2 ps          101.0 / 67.7 ps
+``clk`` at the top's registers, SS mean       413.6 ps                402.6 ps
+top placed cells (spare cells apart)          58,888 + 531            46,504 + 531
+hold delay cells at the top                   20,089                  7,585
+top cell area                                 8,050.9 um2             7,661.5 um2
+top's own power, functional (spares in it)    47.79 mW (0.11)         46.61 mW (0.11)
+top power, functional, tiles included         280.95 mW               279.77 mW
+static drop at 1 x: tile / top, functional    0.425% / 1.533%         0.425% / 1.218%
+drop summed at 1.25 x: functional / phase 0   2.447% / 2.710%         2.053% / 2.700%
+top pin shapes with an obstruction within     4,101                   0
+their end-of-line keepout
+============================================  ======================  ======================
+
+For a chip integrator
+---------------------
+
+- The top's views are new: GDS, LEF, Liberty, netlists, SPEF, SDC and the clock latency table. The
+  tile's are release 1.3's, byte for byte.
+- The top's ports, pin order, outline, supply pins and port budgets are unchanged, and so is the
+  encoder's function. The edge pins keep their places; their wires inside the block now stay on the
+  pin layer for at least 0.132 um, and the abstract lays no obstruction within the end-of-line
+  keepout of any pin shape, so a chip wire may end on any top pin.
+- The spare cells of both levels stand where they stood in release 1.3, and the spare-cell lists are
+  unchanged.
+
+Rebuilding release 1.3
+----------------------
+
+Release 1.4's tree builds release 1.4 alone. Release 1.3 is rebuilt at commit 6295398 from an empty
+build folder by ``make -k -j2 signoff``, ``make handoff handoff-check`` and ``make power`` (run 051),
+and the earlier releases as release 1.3's notes below give.
+
+Runs
+----
+
+=======================================  ===========================================================
+run                                      what it ran
+=======================================  ===========================================================
+052                                      the cause of release 1.3's hold delay cells and of its drop
+                                         rise, on the builds of runs 049 and 051
+053                                      trials of the fix on release 1.3's tile, and the fix on
+                                         releases 1.3's and 1.2's tiles
+054                                      ``make -k -j2 signoff SIGNOFF_ARGS=--record``, ``make handoff
+                                         handoff-check``, ``make power``, ``make
+                                         flat-timing-both-levels``, ``make tile-hash`` and ``signoff
+                                         run --release`` on each level, on a clean clone at commit
+                                         924ed86 with an empty build folder
+=======================================  ===========================================================
+
 Release 1.3
 ===========
 

@@ -322,12 +322,19 @@ open, the flop's clock, scan pins and output connected, and the largest distance
 cell to the nearest spare of each kind against the level's bound. ``spare-cells-fault-LEVEL`` removes
 cluster 0 from a copy of the DEF and passes only if the check fails on it.
 
-``make lef-keepout`` reads the tile's abstract and the technology LEF, and fails where an obstruction
-of a layer lies within that layer's end-of-line keepout of a pin shape. It counts the whole keepout
-box and ignores CORNERONLY, as sign-off reads M5. On release 1.1's and 1.2's abstracts it finds 362
-pin shapes of 291 pins, 290 of them covered by an obstruction (224 on M5, 66 on M6); on release 1.3's
-it finds none. ``lef-keepout-fault`` lays an obstruction over ``in_data[0]`` and must see it fail, and
-``make handoff-check`` runs the check on the handed-off abstract.
+``make lef-keepout`` reads both levels' abstracts and the technology LEF, and fails where an
+obstruction of a layer lies within that layer's end-of-line keepout of a pin shape. It counts the
+whole keepout box and ignores CORNERONLY, as sign-off reads M5. On release 1.1's and 1.2's tile
+abstracts it finds 362 pin shapes of 291 pins, 290 of them covered by an obstruction (224 on M5, 66
+on M6), and on release 1.3's top abstract 4,101 (4,051 on M4, 50 on M5); on release 1.3's tile and
+release 1.4's top it finds none. ``lef-keepout-fault`` lays an obstruction over ``in_data[0]`` of the
+tile and over the inner side of ``fr_data[0]`` of the top, and must see each fail, and ``make
+handoff-check`` runs the check on both handed-off abstracts.
+
+``make tile-hash`` compares the SHA-256 of the tile's final DEF, LEF and three Liberty views with
+release 1.3's (``checks/tile_release_1_3.sha256``, written by ``make tile-hash-record`` from run 051's
+build folder), and ``tile-hash-fault`` changes one value of a copy of the FF view and must see the
+check name that file. Both run in ``make signoff``.
 
 =================================  ======================================================
 run 051                            result
@@ -337,8 +344,8 @@ run 051                            result
 ``lef-keepout``                    PASS, 726 signal pins, pin shapes M5 38, M6 1,414
 =================================  ======================================================
 
-Neither check looks at the top's own abstract, whose pins still have obstructions within their
-keepouts (*Integration notes*).
+In release 1.4 (run 054) ``lef-keepout`` passes on both abstracts: the tile's as above, the top's
+with 5,768 signal pins and pin shapes M4 11,312, M5 19.
 
 Flat timing
 ===========

@@ -149,5 +149,39 @@ Cause
 - Both depend on the tree and on where the reference lands, which is why the count moved with each
   tile build of run 050 (7,861 to 19,585).
 
+The top's static drop
+---------------------
+
+Release 1.3's functional drop at 1 x rose from 1.251% to 1.533% with 1.4% more power. ``flow/drop_report.py``
+reads a power run's drop map and current with the layout's DEF:
+
+.. code-block:: text
+
+   python3 flow/drop_report.py build/power/ldpc_top-func --def build/ldpc_top/6_final.def \
+       --against OTHER_BUILD/power/ldpc_top-func --against-def OTHER_BUILD/ldpc_top/6_final.def
+
+=============================================  ======================  ======================
+at the worst VDD node, functional, 1 x         release 1.2 (run 049)   release 1.3 (run 051)
+=============================================  ======================  ======================
+cell within 1 um                               BUFx8 data buffer,      clock leaf buffer
+                                               5.6 uA                  BUFx16f, 85.3 uA
+drop there                                     3.93 mV, 0.561%         10.73 mV, 1.533%
+current within 5 um                            176.9 uA                307.9 uA (clock 85.3,
+                                                                       hold cells 1.1)
+=============================================  ======================  ======================
+
+The buffer, ``clkbuf_leaf_13__14858_`` at (18.9, 466.6) um, stands at the east end of a west-strip
+row, 2.40 um past the row's last M2 to M5 via stack at x = 16.5 um. Its whole current crosses 2.4 um of
+18 nm M1 and M2 rail (27.9 ohm/um in parallel, 67 ohm, 5.64 mV) and the stack (20.2 ohm, 1.52 mV),
+while the grid from M5 to the bumps adds 3.58 mV. The next M5 strap east is at 86.7 um, past the tile,
+the M6 straps there end at x = 17.47 um on the M7 strap, and the nearest VDD bumps are 35.9 and
+45.4 um away. The grid itself did not change (8 of 58,825 VDD shapes differ, 28 um away). The buffer
+drives 22 pins on both sides of tile 6 (x = 1.3 to 87.1 um), three times a usual leaf's current, and
+the tree builder put it at the strip's row end next to the tile. Release 1.2's own worst node was the
+same case at the middle channel's west end (a BUFx16f 2.24 um past its row's last stack). Every row
+end next to a tile runs 1.4 to 4.1 um past its last stack. Moving the three buffers over 1.3% (this
+one, clkbuf_2_0_0 and, on VSS, clkbuf_leaf_10) onto their stacks in a copy of run 051's layout, and
+routing their five nets again, gave 1.219% on VDD and 1.140% on VSS; that copy was not timed.
+
 Not checked here: the shift mode's ends at FF are in the table with the func ones (worst of either);
 the shift mode's misses at SS (the chain heads) are not in the table.

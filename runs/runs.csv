@@ -103,3 +103,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 050,2026-12-26,6295398,ldpc_top,final,14.0,0.0,7.0,,0,70115.0,0.708,71825,"release 1.3 top: 59 spare clusters (531 cells), no landing repair, no marker; 19,585 hold cells at global route"
 051,2026-12-26,6295398,ldpc_tile,signoff,29.6,,10.0,,0,4502.0,0.624,29282,"051, release 1.3 from a clean clone and an empty build folder: SIGNOFF PASS (27 checks); power 29.15 mW; cells include 448 spare"
 051,2026-12-26,6295398,ldpc_top,signoff,12.0,,6.1,,0,8050.9,0.708,59419,"051, release 1.3: SIGNOFF PASS (29 checks), every own script; power 280.95 mW; 20,089 hold delay cells; cells include 531 spare"
+053,2026-12-27,e087199,ldpc_top,final,18.0,0.0,7.1,,0,69725.6,0.704,59441,"top on release 1.3's tile with the fix: 7,585 hold delay cells (7,467 at global route); flow figures"
+053,2026-12-27,e087199,ldpc_top,final,18.4,0.0,5.9,,0,69787.6,0.705,59792,"top on release 1.2's tile with the fix: 7,931 hold delay cells; release 1.3's top netlist; not signed off"
+054,2026-12-27,924ed86,ldpc_tile,signoff,29.6,,10.0,,0,4502.0,0.624,29282,"054, release 1.4: the tile equal to release 1.3's by hash; SIGNOFF PASS (27 checks); cells include 448 spare"
+054,2026-12-27,924ed86,ldpc_top,signoff,18.6,,7.0,,0,7661.5,0.704,47035,"054, release 1.4: SIGNOFF PASS (29 checks), every own script; power 279.77 mW; 7,585 hold delay cells; cells include 531 spare"

@@ -11,63 +11,69 @@ and registers are in [doc/interface.rst](doc/interface.rst), and the integration
 
 ## Targets and results
 
-Release 1.3. Every figure below comes from run 051 on a clean clone of commit 6295398 with an empty build folder:
+Release 1.4. Every figure below comes from run 054 on a clean clone of commit 924ed86 with an empty build folder:
 the flows of both levels from RTL to GDS, `make handoff handoff-check`, `make signoff`, which signed
 off both levels and ran every one of the project's own scripts, `make flat-timing-both-levels`, `make
-power` and `signoff run --release` on both levels. [doc/release.rst](doc/release.rst) gives what
-changed against release 1.2 and how releases 1.2 and 1.1 are rebuilt at their own commits.
+power` and `signoff run --release` on both levels. The tile is release 1.3's, equal by hash (`make
+tile-hash`). [doc/release.rst](doc/release.rst) gives what changed against release 1.3 and how the
+earlier releases are rebuilt at their own commits.
 
 | target | specification | tile | top | source |
 |---|---|---|---|---|
-| clock, SS 0.63 V 100 C | 677.9 ps (1.475 GHz) | setup +29.6 ps, every mode | setup +12.0 ps, every mode | sign-off |
-| hold, FF | >= 0 | +10.0 ps | +6.1 ps | sign-off |
+| clock, SS 0.63 V 100 C | 677.9 ps (1.475 GHz) | setup +29.6 ps, every mode | setup +18.6 ps, every mode | sign-off |
+| hold, FF | >= 0 | +10.0 ps | +7.0 ps | sign-off |
 | throughput | 472 Gb/s a tile, 3,776 Gb/s | 566.46 Gb/s | 4,531.6 Gb/s | bench workload runs |
 | parity latency | <= 7 cycles at the tile | 5 cycles | 9 cycles pin to pin | bench |
 | loop closing | <= 5 cycles | 2 cycles | | specification, bench back_to_back |
 | skew within a tile | 60 ps | 18.0 ps (sign-off), 36.2 ps SS, 28.5 ps TT, 26.1 ps FF over every register clock pin (own script) | | sign-off, `make ldpc_tile-skew` |
-| skew across the hierarchy | 120 ps | | 94.6 ps SS, 68.2 ps FF over every register of both levels | `make flat-timing` |
-| flat timing across the hierarchy | setup and hold met | | against the top's register: setup +12.9 ps at SS, hold +5.4 ps at FF; against both levels' registers: setup +4.4 ps at SS, hold +1.1 ps at FF; shift met | `make flat-timing`, `make flat-timing-both-levels` |
-| `clk` latency at the top's registers | (aim of release 1.1: at most 425 ps at SS) | insertion 201.7 ps mean at SS | 413.7 ps mean at SS, 267.6 ps at FF | flow's extracted final layout, hierarchy report |
+| skew across the hierarchy | 120 ps | | 101.0 ps SS, 67.7 ps FF over every register of both levels | `make flat-timing` |
+| flat timing across the hierarchy | setup and hold met | | against the top's register: setup +18.4 ps at SS, hold +5.6 ps at FF; against both levels' registers: setup +3.7 ps at SS, hold +5.6 ps at FF; shift met | `make flat-timing`, `make flat-timing-both-levels` |
+| `clk` latency at the top's registers | (aim of release 1.1: at most 425 ps at SS) | insertion 201.7 ps mean at SS | 402.6 ps mean at SS, 256.1 ps at FF | sign-off |
 | SLVT share | <= 28% | 0% | 0% | `checks/vt_share.py` |
 | utilization | 62% routed | 62.4% | | sign-off |
 | outline (routed) | tile 7,713 um2, top 99,129 um2 (locked) | 62.1 x 124.2 um, 7,712.8 um2 | 176.256 x 562.41 um, 99,128 um2; no shape past it at either level | sign-off goals, `make handoff-check` |
 | channels between tiles | <= 12 um | | 11.82 um between columns, 11.736 um between rows | floorplan |
 | scan chains | 8 a level, within 5% | 8 of 526 to 527 flops, spare flops included | 8 of 1,533 flops, spare flops included | floorplan check, chain order |
-| static drop, functional | 3% a rail at 1.25 x power, both levels summed (0.8% tile, 1.6% top at 1 x) | 0.425% at 29.15 mW | 1.533% at 280.95 mW; 2.447% summed at 1.25 x | sign-off, `make power`, [doc/power.rst](doc/power.rst) |
-| static drop, shift | as above | 0.116% at 10.2 mW | 0.425%; 0.676% summed at 1.25 x; phase 0's window 2.710% summed at 1.25 x (upper bound) | `signoff/LEVEL-shift.toml`, `make power` |
+| static drop, functional | 3% a rail at 1.25 x power, both levels summed (0.8% tile, 1.6% top at 1 x) | 0.425% at 29.15 mW | 1.218% at 279.77 mW (own 46.61 mW, spares 0.11 mW of it); 2.053% summed at 1.25 x | sign-off, `make power`, [doc/power.rst](doc/power.rst) |
+| static drop, shift | as above | 0.116% at 10.2 mW | 0.424%; 0.675% summed at 1.25 x; phase 0's window 2.700% summed at 1.25 x (upper bound) | `signoff/LEVEL-shift.toml`, `make power` |
 | router markers | 0 | 0 | 0 | flow, sign-off |
 | spare cells | clusters on a grid, fixed (tile 32, top one every 40 um of strip and channel) | 32 clusters of 14 cells, 448 cells, 64.9 um2; every cell within 13.21 um of a spare of each kind | 59 clusters of 9 cells, 531 cells, 63.7 um2; every cell within 23.01 um of a spare of each kind | `make spare-cells-LEVEL`, [doc/spec.rst](doc/spec.rst) |
-| tile pins | no abstract obstruction within a pin's end-of-line keepout | 0 pin shapes (362 in release 1.2) | landed with no repair; no end-of-line marker in the route or in sign-off | `make lef-keepout`, sign-off routing |
-| cells | 36,000 a tile, 29,000 top, 317,000 in all | 25,137 synthesized, 28,834 placed and 448 spare | 25,380 synthesized, 58,888 placed, 20,089 of them hold delay cells, and 531 spare | sign-off, final DEF |
+| edge pins | no abstract obstruction within a pin's end-of-line keepout | 0 pin shapes (362 in release 1.2) | 0 pin shapes (4,101 in release 1.3); the tiles landed with no repair | `make lef-keepout`, sign-off routing |
+| cells | 36,000 a tile, 29,000 top, 317,000 in all | 25,137 synthesized, 28,834 placed and 448 spare | 25,380 synthesized, 46,504 placed, 7,585 of them hold delay cells, and 531 spare | sign-off, final DEF |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | `signoff run` |
 
-![Top layout, routed (release 1.3's final layout; make ldpc_top-images): eight tiles in four rows of two, pipeline strips west, middle and east, register slave and test control in the south strip, clk entering the west edge](doc/images/ldpc_top_routed.png)
+![Top layout, routed (release 1.4's final layout, run 054; make ldpc_top-images): eight tiles in four rows of two, pipeline strips west, middle and east, register slave and test control in the south strip, clk entering the west edge](doc/images/ldpc_top_routed.png)
 
-![Spare-cell clusters of both levels (release 1.3's final layouts; make spare-images), drawn larger than they are: the tile's 4 by 8 grid, and the top's clusters along its strips and channels](doc/images/ldpc_tile_spares.png) ![](doc/images/ldpc_top_spares.png)
+![Hold delay cells of the top in red, release 1.3 (20,089) and release 1.4 (7,585), from the final DEFs (make hold-image)](doc/images/ldpc_top_hold_cells_1_3.png) ![](doc/images/ldpc_top_hold_cells.png)
+
+![Spare-cell clusters of both levels (release 1.3's final layouts, where release 1.4's spares stand too; make spare-images), drawn larger than they are: the tile's 4 by 8 grid, and the top's clusters along its strips and channels](doc/images/ldpc_tile_spares.png) ![](doc/images/ldpc_top_spares.png)
 
 ## Status
 
-**Release 1.3 is signed off at both levels** (run 051). It is the next base-layer revision after
-release 1.2's metal-only ECO: the amended code-table entry (information column 13, circulant 1 shifts
-by 13) is now the table's own in the generator, the package, the test inputs and the specification,
-and every layer of both levels is rebuilt. Both levels carry clusters of spare cells, placed and fixed
-before global placement, with each level's list taken from its own cell histogram; the spare flops are
-ordinary scan flops in the chains. The tile's pins keep their wire on the pin layer past the pin and
-its end-of-line keepout, so the tile's abstract lays no obstruction within the keepout of any pin
-shape, and the top's route lands on it with no repair step. The plan had a design review of its own
-(findings B1 to B5 in [doc/design_review.rst](doc/design_review.rst)), and run 050 tells how the
-layouts were closed.
+**Release 1.4 is signed off at both levels** (run 054). It recovers the top's area and power at the
+cause of its hold delay cells, removes the cause of its static drop rise, and gives the top an
+abstract on whose pins a chip's router lands; the tile is release 1.3's. Run 052 found why release
+1.3's top took 20,089 hold delay cells: with 12 ps more need at the framer bits, the first hold pass
+(HB3 and HB4 only) had no setup left at 284 of them, stopped where the rows were full and left the
+rest to the HB1 pass, and tiles 4 and 5 came 42 ps early at FF. The first pass now offers HB1 as
+well, the framer registers keep room beside them until global route, and the tiles are balanced by
+chains of RVT and LVT buffers at the tree and again on the global routes (run 053). The top carries
+7,585 hold delay cells, and the fix held on release 1.2's tile too (7,931). The drop's worst node
+in release 1.3 was a clock buffer 2.4 um past its row's last via stack; tree buffers past a row's
+last stack now go back onto it, and the top's functional drop is 1.218%. The top's edge pins keep
+their wire on the pin layer past the pin and its keepout, so its abstract lays no obstruction within
+the keepout of any pin shape. The plan's review findings D1 to D4 are in
+[doc/design_review.rst](doc/design_review.rst).
 
-SIGNOFF PASS came at the tile (27 checks) and the top (29), and every own script passed, the scan
-shift simulation through every chain (spare flops included), the four-state reset simulation, the
-amendment check on the final tile netlist, the spare-cell and pin keepout checks among them.
-`signoff run --release` passed on both levels (28 and 30 checks), and every hand-off check passed. The synthesized tile
-is proved equal to release 1.2's ECO'd tile netlist and seen to differ from release 1.1's (run 049's
-rebuilds, doc/verification.rst). `signoff/pending` lists nothing open.
+SIGNOFF PASS came at the tile (27 checks) and the top (29), and every own script passed, the tile
+hash against release 1.3, the scan shift simulation through every chain, the four-state reset
+simulation, the amendment check, the spare-cell and pin keepout checks on both abstracts among them.
+`signoff run --release` passed on both levels (28 and 30 checks, the top's record compared), and every hand-off check passed.
+`signoff/pending` lists nothing open.
 
-Release 1.2 (run 048, amended table by a metal-only ECO of release 1.1's tile) and release 1.1 (run
-046c, `clk` on the west edge, LVT trees at both levels, hold repair at global route) are rebuilt at
-their own commits; the release notes give the commands, and run 049 rebuilt release 1.2 from an empty
+Release 1.3 (run 051, amended table in the RTL, spare cells, tile pin access), release 1.2 (run 048,
+amended table by a metal-only ECO of release 1.1's tile) and release 1.1 (run 046c, `clk` on the west
+edge, LVT trees at both levels, hold repair at global route) are rebuilt at their own commits; the release notes give the commands, and run 049 rebuilt release 1.2 from an empty
 build folder. The closure of release 1.0 is told in run records 018, 028, 029 and 033 to 037.
 
 Closed: both benches with 100% line and branch coverage and mutants over the bars; equivalence of
@@ -76,42 +82,43 @@ share; skew within the tile and across the hierarchy; flat timing in both readin
 own register and against both levels' registers; the static drop of both levels for both workloads;
 the wiring behind the top's false paths inside one clock (`make exception-premises`); the scan shift
 simulation through every chain and the four-state reset simulation on the routed netlists; the clock
-gate checks (`make gate-checks`); the spare cells of both levels and the tile's pin keepouts; the
+gate checks (`make gate-checks`); the spare cells of both levels and both levels' pin keepouts; the
+tile's equality with release 1.3 (`make tile-hash`); the
 hand-off views and their checks, both levels' GDS inside their outlines and the reference register
 within 1 ps of the mean included (`make handoff`, `make handoff-check`,
 [doc/integration.rst](doc/integration.rst)); and `signoff run --release` on both levels.
 
 Missed aims and known weaknesses, none of which a check fails on:
 
-- The top carries 20,089 hold delay cells, against 8,548 in release 1.2 and the aim of 8,000 at most,
-  18,775 of them the smallest, HB1xp67. At global route the first pass of hold repair, with HB3 and
-  HB4, moved cells to make room where the rows are full and took the worst setup slack from +44.8 to
-  +0.5 ps, so the router took most of it back, and the second pass with HB1 filled the gap (run 050).
-  The count moved with each rebuilt tile's timing views, from 7,861 to 19,585 in the builds of run 050.
-  The top's placed cells rose from 47,328 to 58,888 with them, and its own power from 45.14 to
-  47.75 mW in the functional workload.
-- The top's own hand-off abstract still lays obstructions within the end-of-line keepout of 4,101 of
-  its pin shapes (4,791 in release 1.2), on the chip's side of its edge pins. Release 1.3 fixes the
-  tile's abstract only, on which the top lands; a chip wire that ends on such a top pin can meet the
-  same marker that run 046a met inside the top (doc/integration.rst).
+- The top's own functional power is 46.61 mW (0.11 mW of it the spare cells), against the aim of
+  45.2 mW at most; release 1.3 drew 47.79 and release 1.2 45.14. Against release 1.2 the tree's
+  buffers draw 0.50 mW more and the repair buffers on the long port and bus nets 0.94 mW more, while
+  the hold delay cells draw 0.26 mW less. One attempt at power recovery after the hold repair changed
+  almost no cell and rebuilt 47 cones of logic, and was not taken (run 053).
+- The hold delay cell count depends on whether the first hold pass completes, which moved the count
+  by thousands on changes of a few ps in run 053 (the pass was taken back in 7 of its 11 trials). Two tiles gave 7,585 and 7,931 with the fix; more builds would show how far it
+  holds.
+- The start and valid registers of the tile rows take no clock gate and sit up to 90 ps ahead of the
+  gated registers in the tree; their ports' setup rests on the clock buffers that the tree stage
+  puts before them (run 053).
+- Flat timing against both levels' registers is +3.7 ps setup at SS (+4.4 ps in release 1.3), +5.6 ps
+  hold at FF; it is reported, not judged.
 - The tile's global route passes with little margin. The amended table alone, and again with the
   spare cells, overflowed by one or two tracks after repair until global placement aimed at 85% of the
   adjusted capacity (run 050). Each side edge keeps a single M5 track on which the pins' wires drop.
 - The spare lists stand in the settings that both the flow and the spare check read, so the check is
   no independent reference for the lists; the specification records them.
-- The rows of tiles are not balanced by construction: tiles 0 to 3 lie 10 to 18 ps after the top's
-  mean at SS, tiles 4 to 7 within 5 ps. A hand-built trunk was tried and made the tree builder delay
-  the top's registers (run 043).
+- The rows of tiles are not balanced by construction: in the final layout the tiles' registers lie 13
+  to 21 ps after the top's mean at SS and 1 to 6 ps at FF, since the balance buffers are chosen on
+  estimates. A hand-built trunk was tried and made the tree builder delay the top's registers (run
+  043).
 - Six mutants of the top and two of the tile survive the sign-off command's benches, which may not
   look inside the design. The gate checks catch seven of them from the specification; the eighth
   (top 105) cannot be caught at the top (doc/verification.rst).
 - The drop in the window after shift phase 0's edge counts all eight tiles as shifting, since the
   sign-off command gives every copy of a hardened block one power. That upper bound puts the top at
-  2.13% at 1.25 times the power, over its 2.0% share, while both levels sum to 2.71%, under 3%. The
+  2.12% at 1.25 times the power, over its 2.0% share, while both levels sum to 2.70%, under 3%. The
   peak current at the phase edges is not analysed (doc/power.rst).
-- The top's static drop rose from 1.251% to 1.533% at 1 x in the functional workload while its power
-  rose by 1.4%; the worst node moved to a clock leaf buffer at (18.9, 466.6) um. It stays under the
-  top's 1.6% share, and the cause was not traced (doc/power.rst).
 - Electromigration on the clock trunks is not checked: the kit gives no current limits (design
   review C10).
 - CI gives a level's function checks one second run when the sign-off command fails to start a bench
@@ -125,11 +132,11 @@ report, commit 1ea413f), the top's lockup latches moved from the RTL into the sc
 
 ## Size
 
-The placed total over both levels is 8 x 28,834 + 58,888 = 289,560 cells, and 4,115 spare cells
-(8 x 448 + 531) make it 293,675 (run 051). That is 7% under the estimate of 317,000 and 5% over the
+The placed total over both levels is 8 x 28,834 + 46,504 = 277,176 cells, and 4,115 spare cells
+(8 x 448 + 531) make it 281,291 (run 054). That is 11% under the estimate of 317,000 and 1% over the
 corrected planned size of about 279,000 (8 x 29,000 for the tiles and 47,000 for the top). The tile
-lies 166 cells under its planned 29,000; the top lies 11,900 over its planned 47,000, nearly all of
-them hold delay cells (see Status). Nothing is padded and no function is cut. The estimate took
+lies 166 cells under its planned 29,000 and the top 496 under its planned 47,000, 7,585 of its cells
+hold delay cells (release 1.3's top lay 11,900 over, nearly all of them hold delay cells). Nothing is padded and no function is cut. The estimate took
 36,000 cells a tile at P = 5 with a staged rotate shifter. P stands at 6, the top of its range (24,541
 cells at the first synthesis against 22,854 at P = 5), and each rotator selects among its lane's five
 fixed shifts with a one-hot AND-OR per output bit, which saves roughly 3 cells a bit over a six-level
@@ -146,14 +153,14 @@ The test command, which `.ci/run` calls, is
 It runs, for each level, the sign-off command's lock, design, bench, coverage and mutant checks, the
 flow at full size through detailed routing, the early sign-off run on the routed DEF, equivalence of
 the routed netlist to the RTL, the floorplan, scan, routing-layer, SLVT and spare-cell checks, the
-slack check against `signoff/pending` (setup, hold, router markers), the tile abstract's pin
+slack check against `signoff/pending` (setup, hold, router markers), both abstracts' pin
 keepouts, the code table's generated files and the amended entry on the model, the check of the
 wiring behind the top's timing exceptions, the clock gate checks of both benches on the RTL (`make
 gate-checks`), and each own check once on a bad input. `make signoff` rebuilds both levels to GDS and
 runs the whole sign-off command on each, the tile first, then the project's own scripts (tile skew at
 every corner, flat timing across the hierarchy, the scan shift simulation, the four-state reset
-simulation, the exception wiring, the gate checks, the spare cells, the pin keepouts and the amendment
-check on the final tile netlist). After a change that moves the sign-off figures, `make signoff
+simulation, the exception wiring, the gate checks, the spare cells, the pin keepouts, the amendment
+check on the final tile netlist and the tile's hashes against release 1.3's). After a change that moves the sign-off figures, `make signoff
 SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, which the sign-off command's record check compares
 against.
 
@@ -164,8 +171,10 @@ the pictures, `make ldpc_top-ir` for the grid-only drop of the top, `make power`
 for the power and drop runs of both workloads at both levels, the shift phases, the drop maps and the
 sums over the levels, and `make flat-timing-both-levels` for the flat reading against both levels'
 registers. `make spare-cells-LEVEL` checks a level's spare clusters in its final layout, `make
-lef-keepout` the tile abstract's pin keepouts, and `make amendment-check` the amended code table entry
-on the model and the final tile netlist. `make ldpc_tile-equiv-release RELEASE_NETLIST=PATH` proves the
+lef-keepout` both abstracts' pin keepouts, `make amendment-check` the amended code table entry on the
+model and the final tile netlist, and `make tile-hash` the tile's final DEF and views against release
+1.3's. `make ldpc_top-hold-classes` counts the top's hold delay cells by path class and `make
+hold-image` draws them. `make ldpc_tile-equiv-release RELEASE_NETLIST=PATH` proves the
 synthesized tile equal to an earlier release's tile netlist. `make handoff` writes the views for chip
 integration (GDS, LEF, Liberty, netlists, SPEF, SDC of each mode, the spare-cell list, with a manifest)
 into `build/handoff/`, and `make handoff-check` checks each of them once; the integration notes
