@@ -37,7 +37,7 @@ earlier releases are rebuilt at their own commits.
 | static drop, functional | 3% a rail at 1.25 x power, both levels summed (0.8% tile, 1.6% top at 1 x) | 0.425% at 29.15 mW | 1.218% at 279.77 mW (own 46.61 mW, spares 0.11 mW of it); 2.053% summed at 1.25 x | sign-off, `make power`, [doc/power.rst](doc/power.rst) |
 | static drop, shift | as above | 0.116% at 10.2 mW | 0.424%; 0.675% summed at 1.25 x; phase 0's window 2.700% summed at 1.25 x (upper bound) | `signoff/LEVEL-shift.toml`, `make power` |
 | router markers | 0 | 0 | 0 | flow, sign-off |
-| spare cells | clusters on a grid, fixed (tile 32, top one every 40 um of strip and channel) | 32 clusters of 14 cells, 448 cells, 64.9 um2; every cell within 13.21 um of a spare of each kind | 59 clusters of 9 cells, 531 cells, 63.7 um2; every cell within 23.01 um of a spare of each kind | `make spare-cells-LEVEL`, [doc/spec.rst](doc/spec.rst) |
+| spare cells | clusters on a grid, fixed (tile 32, top one every 40 um of strip and channel) | 32 clusters of 14 cells, 448 cells, 64.9 um2; every cell within 13.21 um of a spare of each kind | 59 clusters of 9 cells, 531 cells, 63.7 um2; every cell within 23.03 um of a spare of each kind | `make spare-cells-LEVEL`, [doc/spec.rst](doc/spec.rst) |
 | edge pins | no abstract obstruction within a pin's end-of-line keepout | 0 pin shapes (362 in release 1.2) | 0 pin shapes (4,101 in release 1.3); the tiles landed with no repair | `make lef-keepout`, sign-off routing |
 | cells | 36,000 a tile, 29,000 top, 317,000 in all | 25,137 synthesized, 28,834 placed and 448 spare | 25,380 synthesized, 46,504 placed, 7,585 of them hold delay cells, and 531 spare | sign-off, final DEF |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS | `signoff run` |
