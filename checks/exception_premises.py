@@ -96,10 +96,9 @@ def main():
     top = Netlist(sys.argv[2])
     misses = []
 
-    # Test mode holds every clock gate of the top open, so no gate samples its enable.
-    gates = expect_source(top, "top", r"ICG", "SE", "test_mode", misses)
-
-    # Scan enable selects the scan input of every scan flop of both levels and holds the tile's gates open.
+    # Scan enable selects the scan input of every scan flop of both levels and holds every clock gate of
+    # both levels open, so that no gate samples its enable while shifting.
+    gates = expect_source(top, "top", r"ICG", "SE", "scan_en", misses)
     top_flops = expect_source(top, "top", r"SDFH", "SE", "scan_en", misses)
     tile_flops = expect_source(tile, "tile", r"SDFH", "SE", "scan_en", misses)
     tile_gates = expect_source(tile, "tile", r"ICG", "SE", "scan_en", misses)
@@ -137,8 +136,8 @@ def main():
         print(f"exception premises: FAIL {miss}")
     if misses:
         return 1
-    print(f"exception premises: PASS, {gates} top clock gates on test_mode, {top_flops} top and {tile_flops} tile "
-          f"scan flops and {tile_gates} tile clock gates on scan_en, {tiles} tiles' scan_en on the port, tile scan "
+    print(f"exception premises: PASS, {gates} top and {tile_gates} tile clock gates and {top_flops} top and "
+          f"{tile_flops} tile scan flops on scan_en, {tiles} tiles' scan_en on the port, tile scan "
           f"inputs into scan inputs alone, 8 retiming flops into scan_out alone")
     return 0
 

@@ -83,7 +83,7 @@ flat-timing-fault: $$(SIM_TILE_NETLIST) $$(SIM_TOP_NETLIST)
 
 # EXCEPTION PREMISES
 # The wiring that the top's false paths inside one clock rest on, checked on the routed netlists of
-# both levels, and once on a top netlist whose first clock gate takes its test enable from scan_en.
+# both levels, and once on a top netlist whose first clock gate takes its test enable from test_mode.
 PREMISES_TILE = $(BUILD)/ldpc_tile/6_final.v
 PREMISES_TOP = $(BUILD)/ldpc_top/6_final.v
 PREMISES_FAULT = $(SIM_OUT)/premises_fault
@@ -94,9 +94,9 @@ exception-premises: $(PREMISES_TILE) $(PREMISES_TOP) checks/exception_premises.p
 
 exception-premises-fault: $(PREMISES_TILE) $(PREMISES_TOP) checks/exception_premises.py
 	@mkdir -p $(PREMISES_FAULT)
-	perl -0pe 's/(ICGx\d_ASAP7_75t_R[^;]*?\.SE\()[^)]*\)/$${1}scan_en)/s' $(PREMISES_TOP) > $(PREMISES_FAULT)/ldpc_top.v
+	perl -0pe 's/(ICGx\d_ASAP7_75t_R[^;]*?\.SE\()[^)]*\)/$${1}test_mode)/s' $(PREMISES_TOP) > $(PREMISES_FAULT)/ldpc_top.v
 	! python3 checks/exception_premises.py $(PREMISES_TILE) $(PREMISES_FAULT)/ldpc_top.v > $(PREMISES_FAULT)/check.log
-	grep -q "SE comes from port scan_en, not the port test_mode" $(PREMISES_FAULT)/check.log
+	grep -q "SE comes from port test_mode, not the port scan_en" $(PREMISES_FAULT)/check.log
 	@echo "exception-premises-fault: the moved test enable was found"
 
 # The tile's abstract against the end-of-line keepouts of its pins (checks/ci.mk).

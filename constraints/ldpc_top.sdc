@@ -61,8 +61,8 @@ if {$sdc_mode eq "func"} {
     # The tester holds clk and hclk low while it shifts.
     set_case_analysis 0 [get_ports {clk hclk}]
 } else {
-    # Capture: the muxes pick clk and hclk again, the gates stay open, the core reset comes from the
-    # pin, and scan flops load their functional inputs.
+    # Capture: the muxes pick clk and hclk again, the core reset comes from the pin, and the clock gates
+    # and scan flops follow their functional inputs, as in function mode.
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
     # The shift phases rest low between shifts.
@@ -72,16 +72,11 @@ if {$sdc_mode eq "func"} {
     set_case_analysis 1 [get_ports rst_n]
 }
 
-# CLOCK GATES AND TILE INPUTS IN TEST MODES
-if {$sdc_mode eq "capture"} {
-    # With test_mode high every clock gate of the top is held open by its test enable, so no gate
-    # samples its enable.
-    set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
-}
+# CLOCK GATES AND TILE INPUTS WHILE SHIFTING
 if {$sdc_mode eq "shift"} {
-    # While shifting, every register takes its scan input and every clock gate is held open by its test
-    # enable, so nothing samples the tiles' functional inputs and outputs, the framer ports or the gates'
-    # enables. Each tile shifts on its own phase, and these paths keep only a bound, with no hold check.
+    # While shifting, every register takes its scan input and every clock gate is held open by scan_en,
+    # its test enable, so nothing samples the tiles' functional inputs and outputs, the framer ports or
+    # the gates' enables. Each tile shifts on its own phase, and these paths keep only a bound, with no hold check.
     # One phase step would be safe. Two are taken, because the tiles' outputs carry the functional
     # mode's hold delay, about 850 ps from a tile's clock pin at SS.
     set shift_bound [expr {$shift_period / 2}]

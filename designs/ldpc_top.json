@@ -81,6 +81,7 @@
     "plusargs": [
       "+test=workload",
       "+test=shift",
+      "+test=capture",
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=resets_all",

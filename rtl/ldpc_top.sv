@@ -70,7 +70,7 @@ module ldpc_top
   ldpc_top_ahb u_ahb (
     .hclk             (ahb_clk),
     .hresetn          (hresetn),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .hsel             (hsel),
     .haddr            (haddr),
     .htrans           (htrans),
@@ -90,7 +90,7 @@ module ldpc_top
   ldpc_top_counters u_counters (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .block_valid      (lm_valid),
     .snapshot_request (snapshot_request),
     .snapshot_ack     (snapshot_ack),
@@ -131,7 +131,7 @@ module ldpc_top
     ) u_input_stage1 (
       .clk       (core_clk),
       .rst_n     (core_rst_n),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .in_valid  (fr_valid[k]),
       .in_start  (fr_start[k]),
       .in_data   (fr_data[k*BEAT_BITS +: BEAT_BITS]),
@@ -143,7 +143,7 @@ module ldpc_top
     ldpc_top_input_stage u_input_stage2 (
       .clk       (core_clk),
       .rst_n     (core_rst_n),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .in_valid  (forward_valid),
       .in_start  (stage1_start),
       .in_data   (stage1_data),
@@ -163,7 +163,7 @@ module ldpc_top
     ldpc_clock_gate u_clock_gate (
       .clk         (tile_mux_clk[k]),
       .enable      (gate_enable),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (tile_clk)
     );
 
@@ -185,7 +185,7 @@ module ldpc_top
     ldpc_top_output_stage u_output_stage1 (
       .clk        (core_clk),
       .rst_n      (core_rst_n),
-      .test_mode  (test_mode),
+      .scan_en    (scan_en),
       .in_valid   (tile_valid),
       .in_parity  (tile_parity),
       .out_valid  (output1_valid),
@@ -195,7 +195,7 @@ module ldpc_top
     ldpc_top_output_stage u_output_stage2 (
       .clk        (core_clk),
       .rst_n      (core_rst_n),
-      .test_mode  (test_mode),
+      .scan_en    (scan_en),
       .in_valid   (output1_valid),
       .in_parity  (output1_parity),
       .out_valid  (lm_valid[k]),

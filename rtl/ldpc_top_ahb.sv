@@ -4,7 +4,7 @@ module ldpc_top_ahb
 (
   input  logic            hclk,
   input  logic            hresetn,
-  input  logic            test_mode,
+  input  logic            scan_en,
   input  logic            hsel,
   input  logic [11:0]     haddr,
   input  logic [1:0]      htrans,
@@ -115,7 +115,7 @@ module ldpc_top_ahb
   ldpc_clock_gate u_copy_gate (
     .clk         (hclk),
     .enable      (copy_load | ~hresetn),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
 

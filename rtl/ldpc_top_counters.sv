@@ -2,7 +2,7 @@
 module ldpc_top_counters (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic [7:0]       block_valid,
   input  logic             snapshot_request,   // hclk domain
   output logic             snapshot_ack,
@@ -42,7 +42,7 @@ module ldpc_top_counters (
     ldpc_clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (block_valid[k] | ~rst_n),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (count_clk)
     );
 
@@ -73,7 +73,7 @@ module ldpc_top_counters (
   ldpc_clock_gate u_shadow_gate (
     .clk         (clk),
     .enable      (shadow_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (shadow_clk)
   );
 

@@ -6,7 +6,7 @@ module ldpc_top_input_stage
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 test_mode,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic                 in_start,
   input  logic [LANES*Z-1:0]   in_data,
@@ -38,7 +38,7 @@ module ldpc_top_input_stage
     ldpc_clock_gate u_clock_gate (
       .clk         (clk),
       .enable      (in_valid),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
 

@@ -4,7 +4,7 @@ module ldpc_top_output_stage
 (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          test_mode,
+  input  logic                          scan_en,
   input  logic                          in_valid,
   input  logic [PARITY_COLUMNS*Z-1:0]   in_parity,
   output logic                          out_valid,
@@ -28,7 +28,7 @@ module ldpc_top_output_stage
   ldpc_clock_gate u_clock_gate (
     .clk         (clk),
     .enable      (in_valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
