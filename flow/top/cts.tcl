@@ -89,6 +89,77 @@ dict for {row indices} $tile_rows {
     set_dont_touch $row_buffer
 }
 
+# CLOCK GATE COPIES
+# Each of the RTL's large gates drives 256 to 384 registers along a strip up to 124 um long. The tree
+# builder copies some gates beside their registers and leaves others whole, with a subtree of their own
+# below them, and it then delays every other branch to match that deeper one. Which gates it copies
+# follows small moves of the placement: with the top's gates on scan_en in place of test_mode it left
+# seven whole, and the tree came 85 ps later at SS with 489 buffers in place of 322 (run 055). Each
+# large gate is therefore split here into copies, one for each group of its registers that the builder
+# would make a leaf cluster, at the group's centre. The copies take the gate's clock, enable and test
+# enable nets.
+proc register_groups {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$tall >= $wide ? 1 : 0}] $items]
+    set groups [expr {int(ceil([llength $items] / double($limit)))}]
+    set cut [expr {int(ceil($groups / 2.0)) * [llength $items] / $groups}]
+    return [concat [register_groups [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+        [register_groups [lrange $sorted $cut end] $limit]]
+}
+
+proc group_centre {group} {
+    set x 0
+    set y 0
+    foreach item $group {
+        set x [expr {$x + [lindex $item 0]}]
+        set y [expr {$y + [lindex $item 1]}]
+    }
+    list [expr {int($x / [llength $group])}] [expr {int($y / [llength $group])}]
+}
+
+set gate_copies 0
+set split_gates 0
+foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {[$master getName] ni $clock_gate_cells} continue
+    set items {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $gate} continue
+        set box [[$iterm getInst] getBBox]
+        lappend items [list [$box xCenter] [$box yCenter] $iterm]
+    }
+    if {[llength $items] <= $clock_gate_copy_above} continue
+    set groups [register_groups $items $clock_cluster_size]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set name "[$gate getName]_copy_$index"
+        set copy [odb::dbInst_create $block $master $name]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        [$copy findITerm GCLK] connect $net
+        foreach item $group {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $copy setLocation {*}[group_centre $group]
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+    }
+    $gate setLocation {*}[group_centre [lindex $groups 0]]
+    incr split_gates
+}
+puts "clock gate copies: $split_gates gates split into $gate_copies copies besides themselves"
+
 # CORE CLOCK MUX
 # The core clock's mux goes to the middle channel at half the die's height, the middle of the strips
 # that hold the top's registers, so that the core tree starts at its centre.

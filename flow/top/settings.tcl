@@ -53,6 +53,8 @@ set tile_row_buffer BUFx16f_ASAP7_75t_L
 # at SS against the gated branches.
 set clock_cluster_size 32
 set clock_cluster_diameter 20.0
+# The RTL's gates with more registers than this get copies before the tree is built (cts.tcl).
+set clock_gate_copy_above 64
 set clock_wire_layer M5
 set clock_buffer_stack_reach 1.0           ;# um past a row's last via stack, at most
 set clock_skew_target 40.0                 ;# ps at the slow corner
