@@ -605,3 +605,35 @@ delay cells, traces its static drop and gives the top an abstract that a chip's 
      - Every count and power figure gives the spares apart.
      - the release table in *Releases*, Release 1.4
      - closed
+
+Release 1.5
+===========
+
+Release 1.5 gives every clock gate of the top ``scan_en`` as its test enable, as the tile's gates
+have, and keeps release 1.3's tile (runs 055 and 056).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 30 28 20 8
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+     - status
+   * - E1
+     - serious
+     - The top's 42 clock gates (each tile's gate, input stage 2, both output stages, the eight
+       counter gates, the shadow gate and the BLOCKS copy gate) took ``test_mode`` as their test
+       enable, so each was open in capture whatever its enable. A stuck enable of any of them, such
+       as a stuck-at-0 on a tile gate's enable that leaves its stream dead, passed every capture
+       pattern. With ``clk`` and ``hclk`` running in capture and no block, BLOCKS0 read 0x17 about 20
+       cycles later, since the counters, shadows and copies loaded at every edge.
+     - Every gate of the top takes ``scan_en``: open in shift, following its enable in capture. The
+       capture-mode false path to the gates' enables is gone, so the enables are timed in capture as
+       in function mode, and the exception premises name ``scan_en`` for the top's gates too.
+     - the top bench's capture run (fails on the earlier RTL with the message above); the gate
+       checks' capture rule and the fault top_tile_gate_test_mode; ``make exception-premises`` and
+       its fault on a gate moved to ``test_mode``
+     - closed

@@ -146,7 +146,8 @@ with a BUFx4_ASAP7_75t_R driver and every output with a 10 fF load.
      - south
      - ``rst_n``, ``hresetn``
      - 50%
-     - ``rst_n`` may be asserted asynchronously. ``hresetn`` is synchronous to ``hclk``
+     - ``rst_n`` may be asserted asynchronously. ``hresetn`` may fall asynchronously, as AHB-Lite
+       allows, and rises synchronously to ``hclk``
 
 ``test_mode`` and ``scan_en`` are static in every mode and change only while every clock is low.
 
@@ -286,15 +287,16 @@ A test runs as follows. Every change of ``test_mode`` or ``scan_en`` is made whi
 #. After the last unload, lower ``scan_en`` and ``test_mode`` with every clock low, and apply both
    resets before returning to function, since a scan load leaves arbitrary state.
 
-In test mode the core reset follows ``rst_n`` directly, bypassing its synchroniser, and every tile's
-clock gate is held open.
+In test mode the core reset follows ``rst_n`` directly, bypassing its synchroniser. Every clock gate
+is open in shift and follows its enable in capture, so with ``clk`` and ``hclk`` running in capture
+the block works as in function mode.
 
 Scan path i runs ``scan_in[i]``, top chain i, chain i of tiles 0, 4, 1, 5, 2, 6, 3 and 7, and a
 retiming flop, to ``scan_out[i]``. Tile k shifts on phase k mod 4 and the top on phase 0, so the
 phases along a path are 0, 0, 0, 1, 1, 2, 2, 3, 3, 3. Every chain ends in a lockup latch. The
-stitched chains of run 032 give a path 5,702 to 5,711 flops, so a load takes 5,711 shift cycles,
-14.3 us at 400 MHz. The chains invert at every scan flop, and their order and polarity come from the
-stitched netlist.
+path lengths, and so the shift cycles of a load, are given once, in *SC-LDPC encoder specification*,
+Scan. The chains invert at every scan flop, and their order and polarity come from the chain order
+files below.
 
 The order is fixed and must not be stitched again at the chip. A chip chain ahead of ours drives
 ``scan_in`` from phase 0 within the test budget, and one after ours samples ``scan_out`` on phase 3.
@@ -309,11 +311,15 @@ Resets
 #. Hold ``rst_n`` low for at least 8 rising ``clk`` edges and ``hresetn`` for at least 4 rising
    ``hclk`` edges, with ``clk`` running.
 #. Release them, in either order.
-#. Write ENABLE. Each framer stream then starts a chain with ``fr_start``. Beats in the first six
-   clk edges after ``rst_n`` rises may be dropped, and beats before the enable is seen are dropped.
+#. Write ENABLE. Each framer stream then starts a chain with ``fr_start``. The tiles leave reset at
+   one clk edge among the first six after ``rst_n`` rises. Beats sampled before it are dropped, and
+   from it on each enabled tile is fed from its next start. Beats before the enable is seen are
+   dropped too.
 
 ``rst_n`` may be asserted asynchronously and is released through a two-flop synchroniser.
-``hresetn`` is synchronous to ``hclk``. The two minimum lengths cover the snapshot handshake between
+``hresetn`` may fall asynchronously, as AHB-Lite allows, and rises synchronously to ``hclk``. An
+edge that meets the fall inside its setup window may not see it, so its 4 edges are counted from the
+first that surely does. The two minimum lengths cover the snapshot handshake between
 the clocks, which a shorter reset could leave with a late acknowledge. Either reset may also be
 asserted alone at any time, with the outcome given in *Encoder interface*, section Resets, where the
 lengths are derived.
@@ -390,22 +396,7 @@ cycles from ``scan_in[i]`` up to and including the element, and inverted is as a
 inverted. The lockup latches add no cycle.
 
 Along every path the order is the top's chain i on phase 0, chain i of tiles 0 and 4 (phase 0), 1
-and 5 (phase 1), 2 and 6 (phase 2), 3 and 7 (phase 3), and the retiming flop on phase 3. The paths
-of the run 032 layouts, in flops, are:
-
-====  =========  ===========  =======  ======  ============
-path  top chain  each tile    retime   length  ``scan_out``
-====  =========  ===========  =======  ======  ============
-0     1,525      522          1        5,702   inverted
-1     1,526      522          1        5,703   as shifted in
-2     1,525      522          1        5,702   inverted
-3     1,526      522          1        5,703   as shifted in
-4     1,526      522          1        5,703   as shifted in
-5     1,525      522          1        5,702   inverted
-6     1,526      522          1        5,703   as shifted in
-7     1,526      523          1        5,711   as shifted in
-====  =========  ===========  =======  ======  ============
-
+and 5 (phase 1), 2 and 6 (phase 2), 3 and 7 (phase 3), and the retiming flop on phase 3.
 Each path also holds 9 lockup latches, one behind the top's chain and one in every tile.
 
 
@@ -415,7 +406,8 @@ What the chip provides
 - ``clk`` at 1.475 GHz, with its tree balanced to our registers' mean arrival (Clocks and latency).
 - ``hclk`` at 750 MHz, in any phase relation to ``clk``.
 - ``rst_n`` (asserted asynchronously if need be, low for 8 or more ``clk`` cycles) and ``hresetn``
-  (synchronous to ``hclk``, low for 4 or more ``hclk`` cycles).
+  (falling asynchronously if need be and rising synchronously to ``hclk``, low at 4 or more ``hclk``
+  edges counted from the first that surely sees it).
 - An AHB-Lite master or interconnect. Our slave never inserts wait states and ignores ``hsize``.
 - Framer registers within the input budget, marking the first beat of each chain with ``fr_start``.
 - Line-mapper registers within the output budget that take every ``lm_valid`` pulse, since there is

@@ -57,7 +57,7 @@ The tile has no parameters. P comes from ``ldpc_code_pkg::LANES`` (6).
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable, also the test enable of the tile's clock gates
+     - scan shift enable, also the test enable of every clock gate
    * - ``scan_in``
      - in
      - 8
@@ -202,7 +202,10 @@ The top has no parameters.
      - 1
      - south
      - hclk
-     - AHB reset, active low, synchronous, used directly
+     - AHB reset, active low, used directly by the slave's synchronous reset. It may fall
+       asynchronously, as AHB-Lite allows, and rises synchronously to ``hclk``. An edge that meets the
+       fall inside its setup window may not see it, so the 4 edges are counted from the first that
+       surely does.
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``,
        ``hready``
      - in
@@ -277,7 +280,8 @@ Feeding and ENABLE
   tile's clock gate closes. A later enable needs a new start.
 - ENABLE crosses into clk through a 2-flop synchroniser. Let H be the hclk edge that ends the data
   phase of a write to ENABLE. Beats sampled at the first four clk edges after H follow the old or
-  the new value, and the order is free. From the fifth clk edge the new value applies.
+  the new value, and the order is free. Each bit takes its new value at one of those edges and keeps
+  it. From the fifth clk edge the new value applies.
 
 Registers
 ---------
@@ -346,7 +350,8 @@ wraps. Core reset clears it.
 After done reads 1, BLOCKSk holds the count of ``lm_valid[k]`` pulses since the last core reset,
 taken at one clk edge between the write's data phase and the edge that set done. It is at least
 the count before the write and at most the count before done was read as 1. All eight counts are
-taken at the same clk edge.
+taken at the same clk edge. With the core out of reset from the write on, done is set at most 10
+hclk edges after the edge that ends the write's data phase.
 
 Where requests meet
 -------------------
@@ -411,9 +416,9 @@ Core reset alone
 - The block counters and ack are cleared. The shadow registers keep their contents.
 - The hclk side carries on. ENABLE keeps its value, BLOCKS keeps the last completed snapshot, and
   AHB transfers complete normally.
-- The synchroniser holds the core in reset for two or three clk edges after ``rst_n`` rises. Beats
-  sampled in the first six clk edges after ``rst_n`` rises may be dropped. After that, each enabled
-  tile is fed from its next start.
+- The synchroniser holds the core in reset for two or three clk edges after ``rst_n`` rises. The
+  tiles leave reset at one clk edge among the first six after ``rst_n`` rises. Beats sampled before
+  it are dropped, and from it on each enabled tile is fed from its next start.
 
 AHB reset alone
 ---------------
@@ -494,7 +499,9 @@ shift      1            1          ``shift_clk0`` to ``shift_clk3``. ``clk`` and
 capture    1            0          one launch and one capture pulse on ``clk`` and ``hclk``
 =========  ===========  =========  =========================================================
 
-In test mode the core reset follows ``rst_n`` directly, and every tile's clock gate is open.
+In test mode the core reset follows ``rst_n`` directly. Every clock gate is open in shift and follows
+its enable in capture, so with ``clk`` and ``hclk`` running in capture the block works as in function
+mode.
 
 Shift protocol
 --------------

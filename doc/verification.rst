@@ -47,6 +47,10 @@ Verilator with ``+period_ns=0.6779`` added.
      - all eight tiles at full rate; throughput
    * - shift
      - test mode, the four shift phases, random ``scan_in``; no unknown on ``scan_out``
+   * - capture
+     - capture mode (``test_mode`` 1, ``scan_en`` 0) with ``clk`` and ``hclk`` running: BLOCKS
+       reads 0 and a snapshot gives 0 with no block, then traffic on four tiles and then two, with
+       every block and snapshot checked as in function mode, and a snapshot back in function mode
    * - reset_core
      - ``rst_n`` alone in mid-traffic at 8 cycles, from random and all-ones states (R5)
    * - reset_ahb
@@ -144,9 +148,10 @@ are judged again from the next reset.
    * - output
      - the last beat of a block was taken at e - 4
 
-At the top, every gate cell on the core clock rises only with ``clk`` in function mode, at its clock
-pin and at its gated clock. A tile's clock pin, seen at the clock pins of the tile's six gate cells,
-follows *SC-LDPC encoder specification*, section Top. Its gate is open while the synchronised
+At the top, every gate cell on the core clock rises only with ``clk`` whenever ``scan_en`` is low, in
+function mode and in capture, at its clock pin and at its gated clock. A tile's clock pin, seen at
+the clock pins of the tile's six gate cells, follows *SC-LDPC encoder specification*, section Top, in
+function mode and in capture alike. Its gate is open while the synchronised
 ENABLE bit is high, for the drain's 12 edges after the bit falls, and while the core reset is
 asserted, and closed otherwise. The bit may change at any of a few edges after the write
 (*Encoder interface*, section Feeding and ENABLE), so the bench requires:
@@ -158,9 +163,9 @@ asserted, and closed otherwise. The bit may change at any of a few edges after t
 - open from the edge after ``rst_n`` falls until two edges after it rises, which the synchroniser
   takes.
 
-In shift, each tile's clock pin is ``shift_clk[k mod 4]`` after every phase step, rise for rise,
-and in capture it takes both ``clk`` pulses (*SC-LDPC encoder specification*, section Clocks and
-modes).
+In shift, each tile's clock pin is ``shift_clk[k mod 4]`` after every phase step, rise for rise. In
+the shift run's capture after shifting every tile is enabled, so each tile's clock pin takes both
+``clk`` pulses (*SC-LDPC encoder specification*, section Clocks and modes).
 
 The specification does not say what the drain counter does across a core reset. The bench leaves
 the 16 edges after a reset's release free unless the bit is surely high, and gives a fall near a
@@ -168,7 +173,8 @@ reset no drain. The edges of the synchroniser's window are free too.
 
 ``make gate-checks-fault`` (about 11 s, also in CI) applies each change in tests/cases/gate_faults
 to a copy of the RTL and passes only if some run of that level's bench fails on every one. Seven
-faults repeat sign-off survivors (next section). Two break the outputs' hold between edges.
+faults repeat sign-off survivors (next section). Two break the outputs' hold between edges. One
+gives a tile's clock gate ``test_mode`` as its test enable, which leaves the gate open in capture.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +201,8 @@ faults repeat sign-off survivors (next section). Two break the outputs' hold bet
      - shift: tile 3: its clock pin is 1 after 0 rises in shift, where shift_clk3 is 0 after 0
    * - top_output_between_edges
      - workload: lm_valid or lm_parity changed while clk was low
+   * - top_tile_gate_test_mode
+     - capture: tile 0: an edge at its clock pin, where its gate must be closed
 
 Surviving mutants
 =================
@@ -385,7 +393,7 @@ Timing exceptions
 The top's constraints cut some paths inside one clock. Each cut rests on a mode's constants and on
 the wiring below, which ``make exception-premises`` checks on the routed netlists of both levels (CI
 runs it, and ``exception-premises-fault`` shows it failing on a top netlist whose first clock gate
-takes its test enable from ``scan_en``).
+takes its test enable from ``test_mode``).
 
 .. list-table::
    :header-rows: 1
@@ -394,17 +402,13 @@ takes its test enable from ``scan_en``).
    * - exception
      - modes
      - why no register samples the path
-   * - false path to the enables of the top's clock gates
-     - capture
-     - ``test_mode`` is 1, and every clock gate of the top takes its test enable from the
-       ``test_mode`` pin through buffers alone, so each gate is open whatever its enable.
    * - no hold check into the tiles' ``rst_n`` and ``in_*``, through their ``out_*``, into the
        gates' enables and from the framer pins (each with a bound of two phase steps)
      - shift
      - ``scan_en`` is 1, and every scan flop of both levels takes its scan enable from the
        ``scan_en`` pin through buffers alone, so it loads its scan input. Every tile register is
-       such a flop or a lockup latch, the tiles' gates take ``scan_en`` as their test enable, and
-       the top's gates are open as in capture.
+       such a flop or a lockup latch, and every clock gate of both levels takes its test enable from
+       the ``scan_en`` pin through buffers alone, so each gate is open whatever its enable.
    * - false path to the tiles' ``scan_in``
      - func, capture
      - ``scan_en`` is 0, and a tile's scan inputs reach scan inputs of its flops alone, which a flop
