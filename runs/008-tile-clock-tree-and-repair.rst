@@ -14,11 +14,9 @@ tree uses BUFx4, BUFx8 and BUFx12 (RVT, root BUFx12). Clock wires are estimated 
 resistance is about a third of the platform's default clock value, and routed on M4 to M6. The tree
 builder takes a bound of 40 ps on skew and aims at 60 ps of slew, both at SS.
 
-.. code-block:: text
-
-   [INFO CTS-0099]  Sinks 4185
-   [INFO CTS-0100]  Leaf buffers 137
-   [INFO CTS-0901]  Latency 267.5 - 274.7 ps, skew 7.3 ps, largest slew at a register 60.2 ps
+The tree builder's summary (``tools/logs/008-tile-clock-tree.txt``) gives 4,185 sinks under 137 leaf
+buffers, and a latency of 267.5 to 274.7 ps with 7.3 ps of skew and a largest slew at a register of
+60.2 ps.
 
 Skew here is the spread of the flops' arrivals, each taken midway between early and late, as
 sign-off measures it. The gated branches come out balanced against each other (FF, after the tree):

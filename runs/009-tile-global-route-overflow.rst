@@ -10,14 +10,12 @@ Where it overflowed
 -------------------
 
 The first routes overflowed by one track on two to four gcell edges against the adjusted capacity
-(25% held back on every layer), each with free tracks left:
+(25% held back on every layer), each with free tracks left.
 
-.. code-block:: text
-
-   M2  24.9%   M3  52.7%   M4  42.4%   M5  47.9%   M6  34.3%
-   [INFO GRT-9011] Tightest area (4.6, 34.2) (6.8, 36.5) um: 105% of what detailed routing can fill
-   comment: capacity:15 usage:16 congestion:1
-   bbox = (6.8400, 94.0500) - (7.4100, 94.6200)
+Layer usage was 24.9% on M2, 52.7% on M3, 42.4% on M4, 47.9% on M5 and 34.3% on M6. The router named
+its tightest area, (4.6, 34.2) to (6.8, 36.5) um, at 105% of what detailed routing can fill, and one
+gcell at (6.84, 94.05) to (7.41, 94.62) um with a usage of 16 on a capacity of 15
+(``tools/logs/009-tile-global-route.txt``).
 
 The vertical layers bind, since the rotators move bits between bit slices, which are stacked along
 the height. The edges lay near the west pins, in or beside a band, and in the gcell columns under
@@ -35,13 +33,11 @@ Fixes
 - The hold cells at the input ports fell from 1,475 to 826 with the delay cells (run 008).
 
 We also found that the router keeps the congestion markers of a route in the database and writes
-them into the report of any later route that finds none:
+them into the report of any later route that finds none.
 
-.. code-block:: text
-
-   [WARNING GRT-1279] This global route stored no congestion markers. The 1 markers in category
-   "Global route" are from an earlier global route; ...5_1_global_route.congestion.rpt, this route's
-   congestion report, holds those old markers.
+The router warns that this global route stored no congestion markers, and that the one marker of
+category "Global route" in its congestion report comes from an earlier route
+(``tools/logs/009-tile-congestion-markers.txt``).
 
 So the counts after repair in the runs below that are marked "stale" repeat the first route's
 markers, and the gate stopped each of the later ones. The markers are now cleared before every route,

@@ -12,16 +12,11 @@ with the cells' layouts in KLayout.
 Routing
 -------
 
-The first fill stopped with ``[ERROR DPL-0050] No fillers found for LVTN``: gaps beside LVT cells take
-LVT fillers, so the filler list holds both flavours. The detailed route then ended clean in every run:
+The first fill stopped because it had no filler for the LVT implant: gaps beside LVT cells take
+LVT fillers, so the filler list holds both flavours. The detailed route then ended clean in every run.
 
-.. code-block:: text
-
-   [INFO DRT-0199]   Number of violations = 2826.
-   [INFO DRT-0199]   Number of violations = 674.
-   ...
-   [INFO DRT-0199]   Number of violations = 0.
-   Total wire length = 222979 um.
+Its violations fell from 2,826 and 674 to none, with 222,979 um of wire
+(``tools/logs/010-tile-detailed-route.txt``).
 
 The kit has no antenna rules, so ``check_antennas`` finds nothing. A missing rule-check report now
 stops the stage rather than counting as clean.

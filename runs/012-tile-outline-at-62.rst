@@ -44,12 +44,10 @@ Outline (um)      Density   placed      first route  after repair  utilization  
 61.83 x 123.66    0.64      6           19           2             63.2%         stopped
 ================  ========  ==========  ===========  ============  ============  ============
 
-With the old target density of 0.60 the cells fill the core almost evenly:
+With the old target density of 0.60 the cells fill the core almost evenly.
 
-.. code-block:: text
-
-   [INFO GPL-1004] Minimum Feasible Density        0.5964 (cell_area / free_area)
-   [INFO GPL-0079] New target density: 0.6061
+The placer reports a minimum feasible density of 0.5964 (cell area over free area) and raises the
+target to 0.6061 (``tools/logs/012-tile-placement-density.txt``).
 
 Routability-driven placement then has no free area to move cells out of a hot spot, and the same
 gcell column overflowed at placement and after repair:

@@ -7,13 +7,11 @@ extracted layout, and the GDS merges it with the tile's layout.
 Tiles off the track grid
 ------------------------
 
-The first detailed route stopped after 10 rounds with 7,630 violations, nearly all over the tiles:
+The first detailed route stopped after 10 rounds with 7,630 violations, nearly all over the tiles.
 
-.. code-block:: text
-
-   3078 Short M7 (signal to signal)      1055 Short M6 (signal to tile)
-    810 Cut Spacing V6                    633 EOL keep-out M6
-   [WARNING DRT-9910] 7630 violations are left after 10 rounds
+Detailed routing left 7,630 violations after 10 rounds: 3,078 shorts on M7 between signals, 1,055
+shorts on M6 between signal and tile, 810 cut spacing violations on V6 and 633 end-of-line keepout
+violations on M6 (``tools/logs/014-top-detailed-route.txt``).
 
 The buses cross the tiles on their reserved M6 bands, but the tiles stood at y = 30.24 um, 472.5 M6
 pitches, so every band and every M6 edge pin lay half a pitch off the top's tracks. The tiles now

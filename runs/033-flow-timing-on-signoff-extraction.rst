@@ -56,4 +56,4 @@ The two agree within 2 ps in every mode at SS and FF. The tile's flow figures ag
 sign-off run within 0.4 ps (setup +10.2 against +10.2 ps, hold +5.4 against +5.5 ps).
 
 Run 033's hold at FF is +0.9 ps: with the correlation gone, the ECO stage's 5 ps margin shows as
-too little, and repair left 296 endpoints short of it (RSZ-0064). Run 036 takes that up.
+too little, and repair left 296 endpoints short of it. Run 036 takes that up.

@@ -13,7 +13,7 @@ ended at +0.0 ps of hold at FF. Its worst framer bits all lay in slices 4 and 5:
    ... 299 framer endpoints under 5 ps of hold at FF
 
 Each had over 30 ps of setup at SS, but the smallest delay cell that hold repair adds takes about 33
-ps at SS, so repair gave up on them (RSZ-0064). The ECO stage now has a raise step, the mirror of its
+ps at SS, so repair gave up on them. The ECO stage now has a raise step, the mirror of its
 trim: where an endpoint holds short of the margin, the delay cells on its path step up to the next
 slower one (HB1 to HB4, each in its LVT and then RVT flavour) as long as its setup stays above the
 setup margin. The routed nets that the stage touches then lose about 4 ps of hold against the

@@ -78,16 +78,12 @@ first merge (amended table, spares, first pin access)         12,829          +1
 commit 6295398                                                19,585          +14.0 ps
 ============================================================  ==============  ================
 
-At commit 6295398 the first pass, with HB3xp67 and HB4xp67, had to move cells to make room:
+At commit 6295398 the first pass, with HB3xp67 and HB4xp67, had to move cells to make room.
 
-.. code-block:: text
-
-   [INFO RSZ-0046] Found 5577 endpoints with hold violations.
-   [WARNING RSZ-9492] Making room for hold cells moved others: the worst setup slack went from 44.793 to 0.453.
-   [INFO RSZ-0032] Inserted 861 hold buffers.
-   [INFO RSZ-9488] 4540 endpoints that miss hold take setup slack, which setup repair has to win back.
-   [INFO RSZ-9481] The rows are packed where 2970 fixes of hold want their cells: ...
-   [INFO RSZ-0032] Inserted 16325 hold buffers.
+It found 5,577 endpoints short of hold, and making room for its cells took the worst setup slack
+from 44.793 to 0.453 ps. It put in 861 cells; with 4,540 endpoints taking setup slack that setup
+repair had to win back, and the rows packed where 2,970 fixes wanted their cells, the pass was taken
+back, and the next put in 16,325 (``tools/logs/050-hold-repair.txt``).
 
 In release 1.2 the same pass put in 8,292 cells and left one endpoint short. The second pass, with
 HB1xp67, then filled the bits one small step at a time, and the final top holds 18,775 HB1xp67 cells
