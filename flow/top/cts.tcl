@@ -262,6 +262,8 @@ repair_timing -setup -setup_margin $setup_margin
 # gated registers near the mean, and their ports' half period then holds a wire of up to 250 um. Each
 # gets the chain of clock buffers, or none, that leaves the most setup slack at SS once hold at FF is
 # padded to its margin, a delay cell costing about three times at SS what it gives at FF (run 052).
+# A chain that takes the register more than port_register_skew after the port registers' mean at
+# either corner is not offered, since sign-off bounds that skew.
 proc end_slack {pin delay scene} {
     with_output_to_variable text [list report_checks -path_delay $delay -scenes $scene -to $pin -format end -digits 2]
     foreach line [split $text \n] {
@@ -279,6 +281,42 @@ proc register_score {pin} {
     expr {[end_slack $pin max SS] - $::hold_cell_ratio * $short}
 }
 
+# Mean arrival of clk at the registers on port paths, the framer and line mapper ports', at a corner.
+proc port_register_mean {corner} {
+    set pins {}
+    foreach endpoint [get_fanout -from [get_ports {fr_valid* fr_start* fr_data*}] -flat -endpoints_only] {
+        if {[get_property $endpoint direction] ne "input"} continue
+        set cell [get_cells -of_objects $endpoint]
+        if {![get_property $cell is_sequential]} continue
+        lappend pins [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+    foreach startpoint [get_fanin -to [get_ports {lm_valid* lm_parity*}] -flat -startpoints_only] {
+        set cell [get_cells -of_objects $startpoint]
+        if {![get_property $cell is_sequential]} continue
+        lappend pins [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+    set times {}
+    foreach pin [lsort -unique [lmap pin $pins {get_full_name $pin}]] {
+        set time [mid_arrival [get_pins $pin] clk $corner]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        error "no register on a framer or line mapper port path"
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# How far a register's clock lies after the port registers' mean, the larger at the two corners.
+proc register_lag {clock_pin means} {
+    set lag -1e9
+    dict for {corner mean} $means {
+        set lag [expr {max($lag, [mid_arrival $clock_pin clk $corner] - $mean)}]
+    }
+    return $lag
+}
+
 set port_registers {}
 foreach port [get_ports {fr_valid* fr_start*}] {
     foreach endpoint [get_fanout -from $port -flat -endpoints_only] {
@@ -289,11 +327,17 @@ foreach port [get_ports {fr_valid* fr_start*}] {
         }
     }
 }
+estimate_parasitics -placement
+set port_means [dict create]
+foreach corner $repair_corners {
+    dict set port_means $corner [port_register_mean $corner]
+}
 set register_choices {{}}
 foreach cell $port_register_clock_cells {
     lappend register_choices [list $cell] [list $cell $cell]
 }
 set register_report [open [file join $flow_reports $flow_output.port_registers.txt] w]
+puts $register_report [format "# port registers' mean of clk: %s" [join [lmap {corner mean} $port_means {format "%s %.1f ps" $corner $mean}] ", "]]
 puts $register_report "# register, clock buffers, setup at SS less the padding that hold at FF takes, before and after (ps)"
 set index 0
 foreach endpoint $port_registers {
@@ -310,11 +354,14 @@ foreach endpoint $port_registers {
             lappend names [get_full_name $buffer]
         }
         set score [register_score $endpoint]
+        set lag [register_lag $clock_pin $port_means]
         foreach name [lreverse $names] {
             remove_balance_buffer $name
         }
         if {$best eq ""} {
             set before $score
+        } elseif {$lag > $port_register_skew} {
+            continue
         }
         if {$best eq "" || $score > $best + 0.5} {
             set best $score
@@ -328,8 +375,9 @@ foreach endpoint $port_registers {
         incr count
     }
     estimate_parasitics -placement
-    puts $register_report [format "%s %s %.1f -> %.1f" [get_full_name $register] \
-        [expr {[llength $choice] ? [join $choice +] : "none"}] $before $best]
+    puts $register_report [format "%s %s %.1f -> %.1f, %.1f ps after the port registers' mean" \
+        [get_full_name $register] [expr {[llength $choice] ? [join $choice +] : "none"}] $before $best \
+        [register_lag $clock_pin $port_means]]
     incr index
 }
 close $register_report

@@ -68,6 +68,10 @@ set tile_balance_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BU
 set tile_balance_chain 2                   ;# buffers in series before a tile pin, at most
 set tile_balance_tolerance 6.0             ;# ps of tile register offset left alone
 set port_register_clock_cells {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# Sign-off holds every register on a port path within 5% of the period (33.9 ps) of their mean at each
+# corner. A start or valid register's clock buffers may take it this far after the mean at the tree,
+# which leaves 9 ps for the routes: two BUFx4 took one 39.3 ps after at SS in the final layout (run 056).
+set port_register_skew 25.0                ;# ps
 set hold_cell_ratio 3.0                    ;# delay at SS over delay at FF of a hold delay cell
 
 # REPAIR
