@@ -36,19 +36,19 @@ ldpc_top,bench_shift_to_ns,446.8
 ldpc_top,bench_throughput_gbps,4531.6
 ldpc_top,bench_workload_from_ns,68.7
 ldpc_top,bench_workload_to_ns,1695.6
-ldpc_top,cell_area_um2,7661.51
+ldpc_top,cell_area_um2,7794.85
 ldpc_top,core_area_um2,99033
 ldpc_top,die_area_um2,99128.1
-ldpc_top,excepted_endpoints,21566
-ldpc_top,exceptions,29
-ldpc_top,hold_slack_ns,0.006976
+ldpc_top,excepted_endpoints,22142
+ldpc_top,exceptions,28
+ldpc_top,hold_slack_ns,0.006712
 ldpc_top,max_delays_ns,4.4279
 ldpc_top,period_ns,0.6779
-ldpc_top,power_mw,279.77
-ldpc_top,setup_slack_ns,0.018577
-ldpc_top,synth_cells,25380
-ldpc_top,timed_endpoints,91506
-ldpc_top,wire_length_um,500756
+ldpc_top,power_mw,280.753
+ldpc_top,setup_slack_ns,0.01442
+ldpc_top,synth_cells,25381
+ldpc_top,timed_endpoints,92738
+ldpc_top,wire_length_um,500485
 ldpc_top_eco,bench_shift_from_ns,45.5
 ldpc_top_eco,bench_shift_to_ns,446.8
 ldpc_top_eco,bench_throughput_gbps,4531.6
