@@ -8,7 +8,13 @@ timing and reset rule are specified in *Encoder interface*, and the floorplan an
 these notes in *SC-LDPC encoder specification*.
 
 Figures marked *planned* are estimates. The measured ones come from the routed layouts of release
-1.4 (run 054), which signed off at both levels, unless a run is named beside them.
+1.5 (run 056), which signed off at both levels, unless a run is named beside them.
+
+Release 1.5 keeps release 1.3's tile, whose views are equal by hash, and rebuilds the top, whose
+clock gates now take ``scan_en`` as their test enable. An integrator must take the top's views again.
+Its ports, pin order, outline, supply pins, port budgets and spare cells are unchanged. In capture
+every clock gate of the top now follows its enable, so a capture pattern that needs a tile clocked
+loads that tile's gate enable register with 1; shift is unchanged (*Releases*, Release 1.5).
 
 Release 1.4 keeps release 1.3's tile, whose views are equal by hash, and rebuilds the top. An
 integrator must take the top's views again. Its ports, pin order, outline, supply pins, port budgets
@@ -84,16 +90,16 @@ clock pins. The outside registers (the framer's launch registers, the line mappe
 registers, the AHB fabric) are assumed to be clocked at that same mean arrival. The chip's clock
 tree must therefore be balanced to our registers' mean arrival, which means reaching our ``clk`` pin
 earlier than its own registers by the latency below. The figures are the means over the top's own
-registers on the extracted routed layout of run 054, midway between early and late arrival, without
-derates (``ldpc_top_clocks.txt``). Release 1.3's were 413.7, 320.0 and 267.6 ps for ``clk``.
+registers on the extracted routed layout of run 056, midway between early and late arrival, without
+derates (``ldpc_top_clocks.txt``). Release 1.4's were 402.8, 309.0 and 256.1 ps for ``clk``.
 
 =================================================  ========  ========  ========
 clock, at the top's registers                      SS        TT        FF
 =================================================  ========  ========  ========
-``clk`` (func and capture)                         402.8 ps  309.0 ps  256.1 ps
-``hclk`` (func and capture)                        153.5 ps  109.7 ps  85.6 ps
-``shift_clk0`` (shift, top chains and scan_in)     432.8 ps  332.3 ps  275.3 ps
-``shift_clk3`` (shift, scan_out retiming flops)    413.2 ps  323.0 ps  271.0 ps
+``clk`` (func and capture)                         402.1 ps  308.6 ps  256.0 ps
+``hclk`` (func and capture)                        151.8 ps  111.4 ps  88.9 ps
+``shift_clk0`` (shift, top chains and scan_in)     456.0 ps  351.0 ps  291.7 ps
+``shift_clk3`` (shift, scan_out retiming flops)    405.5 ps  316.1 ps  264.6 ps
 =================================================  ========  ========  ========
 
 ``lm_parity`` shows why. Its 45% output delay leaves 677.9 x 0.55 - 20.4 = 352 ps at SS for

@@ -2,6 +2,96 @@
 Releases
 ========
 
+Release 1.5
+===========
+
+Release 1.5 gives every clock gate of the top ``scan_en`` as its test enable, as the tile's gates
+have, so that each gate follows its enable in capture and a capture pattern can see a stuck enable
+(design review, finding E1). The tile is release 1.3's: its final DEF and views are equal by hash to
+run 051's. Release 1.5 is the design, flow and checks of commit 9c2630a, on which run 056 rebuilt both
+levels from RTL on a clean clone with an empty build folder and signed them off. The commits after it
+change only documents, run records, pictures, the power tables and the sign-off record that run 056
+wrote. No target of the specification and no locked limit changed. The top bench gains its capture
+run; the other bench files are release 1.3's.
+
+What changed
+------------
+
+- RTL: the top's 42 clock gates (each tile's gate, input stage 2, both output stages, the eight
+  counter gates, the shadow gate and the BLOCKS copy gate) take ``scan_en`` in place of ``test_mode``
+  as their test enable. In capture, with ``clk`` and ``hclk`` running, the block now works as in
+  function mode; before, the counters, shadows and BLOCKS copies loaded at every edge.
+- Constraints: the capture mode's false path to the gates' enables is gone, so the enables are timed
+  in capture as in function mode. ``make exception-premises`` requires ``scan_en`` on every gate of both
+  levels.
+- Top bench: a capture run, which fails on release 1.4's RTL at its first BLOCKS read. The gate checks
+  judge the gates whenever ``scan_en`` is low, and the fault top_tile_gate_test_mode is caught by the
+  capture run.
+- Top flow: each of the RTL's gates with more than 64 registers is split into copies, one for each
+  group of at most 32 nearby registers, before the tree is built. With the new placement the tree
+  builder had left seven large gates whole, and the tree came 85 ps later (run 055). The start and
+  valid registers' clock buffers are kept within 25 ps of the port registers' mean, since sign-off
+  bounds that skew at 33.9 ps (run 056).
+
+Before and after
+----------------
+
+============================================  ======================  ======================
+figure                                        release 1.4 (054)       release 1.5 (056)
+============================================  ======================  ======================
+tile setup at SS / hold at FF                 +29.6 / +10.0 ps        +29.6 / +10.0 ps
+top setup at SS / hold at FF                  +18.6 / +7.0 ps         +14.4 / +6.7 ps
+flat, top's register: setup SS / hold FF      +18.4 / +5.6 ps         +15.3 / +5.3 ps
+flat, both levels: setup SS / hold FF         +3.7 / +5.6 ps          +4.4 / +5.3 ps
+skew across the hierarchy, SS / FF            101.0 / 67.7 ps         83.5 / 67.1 ps
+``clk`` at the top's registers, SS mean       402.6 ps                401.9 ps
+top placed cells (spare cells apart)          46,504 + 531            46,988 + 531
+hold delay cells at the top                   7,585                   8,173
+clock gate cells at the top                   446                     708
+top cell area                                 7,661.5 um2             7,794.8 um2
+top's own power, functional (spares in it)    46.61 mW (0.11)         47.59 mW (0.11)
+top power, functional, tiles included         279.77 mW               280.75 mW
+static drop at 1 x: tile / top, functional    0.425% / 1.218%         0.425% / 1.219%
+drop summed at 1.25 x: functional / phase 0   2.053% / 2.700%         2.054% / 2.702%
+flops clocked by the scan check's capture     32,894                  15,491
+============================================  ======================  ======================
+
+For a chip integrator
+---------------------
+
+- The top's views are new: GDS, LEF, Liberty, netlists, SPEF, SDC and the clock latency table. The
+  tile's are release 1.3's, byte for byte.
+- The top's ports, pin order, outline, supply pins and port budgets are unchanged, and so is the
+  encoder's function in function mode. The top's constraints lose one exception in capture mode.
+- Test: in capture every clock gate of the top follows its enable. A pattern that relied on a tile's
+  gate being open in capture must load the tile's gate enable register
+  (``slice[k].u_control.gate_enable_q``) with 1, as patterns do for the tile's own gates. Shift is
+  unchanged.
+- The spare cells of both levels stand where they stood in release 1.3, and the spare-cell lists are
+  unchanged.
+
+Rebuilding release 1.4
+----------------------
+
+Release 1.5's tree builds release 1.5 alone. Release 1.4 is rebuilt at commit 924ed86 from an empty
+build folder by the steps of run 054; run 055 rebuilt its top there and got run 054's final DEF
+again, equal by hash.
+
+Runs
+----
+
+=======================================  ===========================================================
+run                                      what it ran
+=======================================  ===========================================================
+055                                      the top with its gates on ``scan_en``, the tree's cause, the
+                                         trials and the gate copies, on release 1.3's tile
+056                                      ``make -k -j2 signoff SIGNOFF_ARGS=--record``, ``make handoff
+                                         handoff-check``, ``make power``, ``make
+                                         flat-timing-both-levels``, ``make tile-hash`` and ``signoff
+                                         run --release`` on each level, on clean clones at commits
+                                         ec50187 (the top failed its port skew) and 9c2630a
+=======================================  ===========================================================
+
 Release 1.4
 ===========
 

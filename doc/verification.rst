@@ -269,14 +269,18 @@ Coverage stays at 100% of lines and branches (144 and 28 at the tile, 252 and 63
 the gate-level runs pass on the synthesized and final netlists (18 of 18 at the tile, 22 of 22 at
 the top).
 
+With the capture run the top bench has 12 runs. Release 1.5's sign-off runs (run 056, commit 9c2630a)
+gave the same coverage and mutant figures and the same six survivors at the top (4, 8, 11, 92, 105
+and 110), and the gate-level runs passed 24 of 24 at the top.
+
 Equivalence
 ===========
 
 The equivalence checker proves the netlist of each level's last stage equal to the RTL (``make
 LEVEL-equiv``), with ``scan_en`` held at 0 and the scan outputs taken off both designs. At the top the
 tiles are compared at their pins. The tile's routed netlist is proved against the RTL in one step. The
-top's routed netlist holds the tree builder's copies of the clock gates, which have no partner in the
-RTL, so it is proved in three steps: the placed netlist against the RTL, the netlist after the tree
+top's routed netlist holds copies of the clock gates, made by the flow before the tree and by the tree
+builder, which have no partner in the RTL, so it is proved in three steps: the placed netlist against the RTL, the netlist after the tree
 against the placed one, and the routed netlist against the one after the tree. The last two steps pair
 every register with its namesake and each gate copy with its original, and compare the scan paths too.
 The step against the RTL leaves out the scan paths (``scan_out`` and tile 0's ``scan_in``, which the
@@ -352,8 +356,8 @@ run 051                            result
 ``lef-keepout``                    PASS, 726 signal pins, pin shapes M5 38, M6 1,414
 =================================  ======================================================
 
-In release 1.4 (run 054) ``lef-keepout`` passes on both abstracts: the tile's as above, the top's
-with 5,768 signal pins and pin shapes M4 11,312, M5 19.
+In release 1.5 (run 056) ``lef-keepout`` passes on both abstracts: the tile's as above, the top's
+with 5,768 signal pins and pin shapes M4 11,312, M5 192, M6 2 (M4 11,312 and M5 19 in release 1.4).
 
 Flat timing
 ===========

@@ -8,8 +8,8 @@ ldpc_top_STAGES := 2_1_floorplan 2_2_scan_swap 3_1_global_place 3_2_scan_stitch 
 	5_1_global_route 5_route 5_2_eco 6_final
 ldpc_top_VIEW_SOURCE := 6_final
 
-# The routed netlist holds the tree builder's copies of the clock gates, so it is proved by way of the
-# placed netlist and the one after the tree (tools/equiv.mk).
+# The routed netlist holds copies of the clock gates, the flow's and the tree builder's, so it is
+# proved by way of the placed netlist and the one after the tree (tools/equiv.mk).
 ldpc_top_EQUIV_SOURCE := 6_final
 ldpc_top_IMAGE_SOURCE := 3_place
 

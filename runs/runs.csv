@@ -107,3 +107,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,uti
 053,2026-12-27,e087199,ldpc_top,final,18.4,0.0,5.9,,0,69787.6,0.705,59792,"top on release 1.2's tile with the fix: 7,931 hold delay cells; release 1.3's top netlist; not signed off"
 054,2026-12-27,924ed86,ldpc_tile,signoff,29.6,,10.0,,0,4502.0,0.624,29282,"054, release 1.4: the tile equal to release 1.3's by hash; SIGNOFF PASS (27 checks); cells include 448 spare"
 054,2026-12-27,924ed86,ldpc_top,signoff,18.6,,7.0,,0,7661.5,0.704,47035,"054, release 1.4: SIGNOFF PASS (29 checks), every own script; power 279.77 mW; 7,585 hold delay cells; cells include 531 spare"
+055,2026-12-27,eb7e967,ldpc_top,final,4.8,0.0,-104.5,,0,69458.6,0.701,59168,"055: the top's gates on scan_en, before the gate copies: 489 tree buffers, clk at the top's registers 508.0 ps mean at SS at the tree, both hold passes at global route taken back; not signed off"
+055,2026-12-27,05de445,ldpc_top,final,15.1,0.0,6.9,,0,69855.1,0.705,59899,"055: with the gate copies: 322 tree buffers, 422.8 ps mean at SS at the tree, 7,684 delay cells at global route; sign-off slack check +14.9 and +6.7 ps"
+056,2026-12-27,ec50187,ldpc_top,signoff,14.9,,6.7,,0,7791.0,0.705,47493,"056, first attempt: SIGNOFF FAIL (28 passed; clocks: slice 7's start and valid registers 39.3 ps after the port registers' mean, bound 33.9 ps); cells include 531 spare"
+056,2026-12-27,9c2630a,ldpc_tile,signoff,29.6,,10.0,,0,4502.0,0.624,29282,"056, release 1.5: the tile equal to release 1.3's by hash; SIGNOFF PASS (27 checks); cells include 448 spare"
+056,2026-12-27,9c2630a,ldpc_top,signoff,14.4,,6.7,,0,7794.8,0.705,47519,"056, release 1.5: SIGNOFF PASS (29 checks), every own script; power 280.75 mW; 8,173 hold delay cells; cells include 531 spare"
