@@ -42,7 +42,8 @@ stricter).
 Second attempt, commit 9c2630a: verdicts
 ----------------------------------------
 
-``make power`` was started by hand beside the top's sign-off once the tile's had ended; the step
+CI passed on another clean clone of 9c2630a, beside the release's last steps. ``make power`` was
+started by hand beside the top's sign-off once the tile's had ended; the step
 script's own ``make power`` then stopped on the folder that the first was using, and the hand-started
 one ran to its end. Every other step ran in the order above.
 
